@@ -637,8 +637,9 @@ domain. No port takes a transfer while the logic behind it is in reset.
      - the ring transport
      - ring_in_ready and ring_out_valid low; a held message is lost
 
-A pulse of ``rst_core_n`` as short as one clk_core cycle resets the whole core,
-the command link and every port's link logic. ``cmd_ready`` and every
+A low pulse of ``rst_core_n`` that covers one clk_core rising edge, with that
+edge's setup and hold met, resets the whole core, the command link and every
+port's link logic. ``cmd_ready`` and every
 ``lcK_active`` fall before the core logic is reset, and rise after it leaves
 reset. Clearing ``PORT_CTRL[K].enable`` acts on port K as a link reset does.
 
