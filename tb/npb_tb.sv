@@ -1,0 +1,1446 @@
+// Top-level testbench of npb_top
+module npb_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import npb_ref_model::*;
+  import npb_bench_pkg::*;
+
+  // Limits
+  localparam int CYCLE_LIMIT = 150000;
+  localparam int STALL_LIMIT = 20000;
+  localparam real WORKLOAD_FLOOR_PCT = 95.0;
+  localparam real SINGLE_STREAM_FLOOR_PCT = 45.0;
+  localparam int CREDIT_DECISION_LIMIT = 8;
+
+  // Steering decision to request header at an idle port, taken off the measured credit latency
+  localparam int DISPATCH_LATENCY = 10;
+
+  // Clocks and dividers
+  logic clk_core;
+  logic clk_ring;
+  real period_ns;
+  logic lnk_count;
+  logic [1:0] req_count;
+  logic lnk_edge;
+  logic req_edge;
+
+  // Block ports
+  logic div_sync;
+  logic req_phase;
+  logic rst_core_n;
+  logic rst_req_n;
+  logic rst_ring_n;
+  logic [3:0] rst_lnk_n;
+  logic test_mode;
+  logic scan_en;
+  logic [11:0] scan_in;
+  logic [11:0] scan_out;
+  logic cmd_valid;
+  logic cmd_ready;
+  logic [95:0] cmd_data;
+  logic ret_valid;
+  logic ret_ready;
+  logic [511:0] ret_data;
+  logic [5:0] ret_stream;
+  logic [7:0] ret_user;
+  logic ret_first;
+  logic ret_last;
+  logic [5:0] ret_start;
+  logic [5:0] ret_end;
+  logic ret_error;
+  logic lc_req_valid [4];
+  logic lc_req_ready [4];
+  logic [127:0] lc_req_hdr [4];
+  logic lc_cpl_valid [4];
+  logic lc_cpl_sop [4];
+  logic lc_cpl_eop [4];
+  logic [95:0] lc_cpl_hdr [4];
+  logic [255:0] lc_cpl_data [4];
+  logic [3:0] lc_cred [4];
+  logic lc_pw_arrive [4];
+  logic [15:0] lc_pw_rid [4];
+  logic lc_pw_commit [4];
+  logic lc_active [4];
+  logic lc_phase [4];
+  logic ring_in_valid;
+  logic ring_in_ready;
+  logic [49:0] ring_in_data;
+  logic ring_out_valid;
+  logic ring_out_ready;
+  logic [49:0] ring_out_data;
+
+  // Bench state
+  logic [63:0] seed;
+  string test;
+  logic checking = 0;
+  bit powered = 0;
+  bit run_done = 0;
+  random_source rng;
+  int core_reset_start;
+  int core_reset_end;
+  int req_reset_start;
+  int lnk_reset_start [4];
+  bit core_watch;
+  bit req_watch;
+  bit ready_low_seen;
+  bit [3:0] active_low_seen;
+  bit return_low_seen;
+  logic hold_exempt;
+
+  npb_top dut (
+    .clk_core(clk_core),
+    .clk_ring(clk_ring),
+    .div_sync(div_sync),
+    .req_phase(req_phase),
+    .rst_core_n(rst_core_n),
+    .rst_req_n(rst_req_n),
+    .rst_ring_n(rst_ring_n),
+    .rst_lnk_n(rst_lnk_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .ret_valid(ret_valid),
+    .ret_ready(ret_ready),
+    .ret_data(ret_data),
+    .ret_stream(ret_stream),
+    .ret_user(ret_user),
+    .ret_first(ret_first),
+    .ret_last(ret_last),
+    .ret_start(ret_start),
+    .ret_end(ret_end),
+    .ret_error(ret_error),
+    .lc0_req_valid(lc_req_valid[0]),
+    .lc0_req_ready(lc_req_ready[0]),
+    .lc0_req_hdr(lc_req_hdr[0]),
+    .lc0_cpl_valid(lc_cpl_valid[0]),
+    .lc0_cpl_sop(lc_cpl_sop[0]),
+    .lc0_cpl_eop(lc_cpl_eop[0]),
+    .lc0_cpl_hdr(lc_cpl_hdr[0]),
+    .lc0_cpl_data(lc_cpl_data[0]),
+    .lc0_cred(lc_cred[0]),
+    .lc0_pw_arrive(lc_pw_arrive[0]),
+    .lc0_pw_rid(lc_pw_rid[0]),
+    .lc0_pw_commit(lc_pw_commit[0]),
+    .lc0_active(lc_active[0]),
+    .lc0_phase(lc_phase[0]),
+    .lc1_req_valid(lc_req_valid[1]),
+    .lc1_req_ready(lc_req_ready[1]),
+    .lc1_req_hdr(lc_req_hdr[1]),
+    .lc1_cpl_valid(lc_cpl_valid[1]),
+    .lc1_cpl_sop(lc_cpl_sop[1]),
+    .lc1_cpl_eop(lc_cpl_eop[1]),
+    .lc1_cpl_hdr(lc_cpl_hdr[1]),
+    .lc1_cpl_data(lc_cpl_data[1]),
+    .lc1_cred(lc_cred[1]),
+    .lc1_pw_arrive(lc_pw_arrive[1]),
+    .lc1_pw_rid(lc_pw_rid[1]),
+    .lc1_pw_commit(lc_pw_commit[1]),
+    .lc1_active(lc_active[1]),
+    .lc1_phase(lc_phase[1]),
+    .lc2_req_valid(lc_req_valid[2]),
+    .lc2_req_ready(lc_req_ready[2]),
+    .lc2_req_hdr(lc_req_hdr[2]),
+    .lc2_cpl_valid(lc_cpl_valid[2]),
+    .lc2_cpl_sop(lc_cpl_sop[2]),
+    .lc2_cpl_eop(lc_cpl_eop[2]),
+    .lc2_cpl_hdr(lc_cpl_hdr[2]),
+    .lc2_cpl_data(lc_cpl_data[2]),
+    .lc2_cred(lc_cred[2]),
+    .lc2_pw_arrive(lc_pw_arrive[2]),
+    .lc2_pw_rid(lc_pw_rid[2]),
+    .lc2_pw_commit(lc_pw_commit[2]),
+    .lc2_active(lc_active[2]),
+    .lc2_phase(lc_phase[2]),
+    .lc3_req_valid(lc_req_valid[3]),
+    .lc3_req_ready(lc_req_ready[3]),
+    .lc3_req_hdr(lc_req_hdr[3]),
+    .lc3_cpl_valid(lc_cpl_valid[3]),
+    .lc3_cpl_sop(lc_cpl_sop[3]),
+    .lc3_cpl_eop(lc_cpl_eop[3]),
+    .lc3_cpl_hdr(lc_cpl_hdr[3]),
+    .lc3_cpl_data(lc_cpl_data[3]),
+    .lc3_cred(lc_cred[3]),
+    .lc3_pw_arrive(lc_pw_arrive[3]),
+    .lc3_pw_rid(lc_pw_rid[3]),
+    .lc3_pw_commit(lc_pw_commit[3]),
+    .lc3_active(lc_active[3]),
+    .lc3_phase(lc_phase[3]),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_ready(ring_in_ready),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_ready(ring_out_ready),
+    .ring_out_data(ring_out_data)
+  );
+
+  // Agents
+  for (genvar k = 0; k < 4; k++) begin : g_link
+    npb_tb_link #(
+      .PORT(k)
+    ) u_link (
+      .clk_core(clk_core),
+      .lnk_edge(lnk_edge),
+      .checking(checking),
+      .seed(seed),
+      .req_valid(lc_req_valid[k]),
+      .req_ready(lc_req_ready[k]),
+      .req_hdr(lc_req_hdr[k]),
+      .cpl_valid(lc_cpl_valid[k]),
+      .cpl_sop(lc_cpl_sop[k]),
+      .cpl_eop(lc_cpl_eop[k]),
+      .cpl_hdr(lc_cpl_hdr[k]),
+      .cpl_data(lc_cpl_data[k]),
+      .cred(lc_cred[k]),
+      .pw_arrive(lc_pw_arrive[k]),
+      .pw_rid(lc_pw_rid[k]),
+      .pw_commit(lc_pw_commit[k]),
+      .active(lc_active[k]),
+      .phase(lc_phase[k])
+    );
+  end
+
+  npb_tb_command u_command (
+    .clk_core(clk_core),
+    .req_edge(req_edge),
+    .checking(checking),
+    .seed(seed),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .req_phase(req_phase)
+  );
+
+  npb_tb_return u_return (
+    .clk_core(clk_core),
+    .checking(checking),
+    .hold_exempt(hold_exempt),
+    .seed(seed),
+    .ret_valid(ret_valid),
+    .ret_ready(ret_ready),
+    .ret_data(ret_data),
+    .ret_stream(ret_stream),
+    .ret_user(ret_user),
+    .ret_first(ret_first),
+    .ret_last(ret_last),
+    .ret_start(ret_start),
+    .ret_end(ret_end),
+    .ret_error(ret_error)
+  );
+
+  npb_tb_ring u_ring (
+    .clk_ring(clk_ring),
+    .checking(checking),
+    .rst_ring_n(rst_ring_n),
+    .seed(seed),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_ready(ring_in_ready),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_ready(ring_out_ready),
+    .ring_out_data(ring_out_data)
+  );
+
+  // clk_core at +period_ns, split into whole picoseconds
+  initial begin
+    real high;
+    real low;
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low = period_ns - high;
+    clk_core = 0;
+    forever begin
+      #(low);
+      clk_core = 1;
+      #(high);
+      clk_core = 0;
+    end
+  end
+
+  initial begin
+    clk_ring = 0;
+    #3.3;
+    forever begin
+      clk_ring = 1;
+      #5.0;
+      clk_ring = 0;
+      #5.0;
+    end
+  end
+
+  // Own dividers, aligned by div_sync as the block's are
+  initial begin
+    lnk_count = 0;
+    req_count = 0;
+  end
+
+  always @(posedge clk_core) begin
+    lnk_count <= div_sync ? 1'b0 : lnk_count + 1'b1;
+    req_count <= div_sync ? 2'd0 : req_count + 2'd1;
+  end
+
+  assign lnk_edge = (lnk_count == 1'b1);
+  assign req_edge = (req_count == 2'd3);
+
+  // Cycle count, stable at rising edges
+  initial begin
+    cycle <= 0;
+  end
+
+  always @(negedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  assign hold_exempt = !rst_core_n || (cycle - core_reset_end < 64);
+
+  // No transfer while the logic behind a port is in reset
+  always @(posedge clk_core) begin
+    if (checking) begin
+      if (!rst_core_n && cycle - core_reset_start >= 16) begin
+        if (cmd_ready) begin
+          fail("cmd_ready high during rst_core_n");
+        end
+        for (int k = 0; k < 4; k++) begin
+          if (lc_active[k]) begin
+            fail($sformatf("lc%0d_active high during rst_core_n", k));
+          end
+        end
+        if (ret_valid && cycle - core_reset_start >= 24) begin
+          fail("ret_valid high during rst_core_n");
+        end
+      end
+      if (!rst_req_n && cycle - req_reset_start >= 20 && cmd_ready) begin
+        fail("cmd_ready high during rst_req_n");
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (!rst_lnk_n[k] && cycle - lnk_reset_start[k] >= 16 && lc_active[k]) begin
+          fail($sformatf("lc%0d_active high during rst_lnk_n[%0d]", k, k));
+        end
+      end
+
+      // A short pulse must still reach every domain
+      if (core_watch) begin
+        ready_low_seen |= !cmd_ready;
+        return_low_seen |= !ret_valid;
+        for (int k = 0; k < 4; k++) begin
+          active_low_seen[k] |= !lc_active[k];
+        end
+        if (cycle - core_reset_start >= 40) begin
+          core_watch = 0;
+          if (!ready_low_seen || active_low_seen != 4'hF || !return_low_seen) begin
+            fail($sformatf("rst_core_n did not reset every domain (cmd_ready low %0d, lcK_active low %b)",
+                           ready_low_seen, active_low_seen));
+          end
+        end
+      end
+      if (req_watch) begin
+        ready_low_seen |= !cmd_ready;
+        if (cycle - req_reset_start >= 40) begin
+          req_watch = 0;
+          if (!ready_low_seen) begin
+            fail("rst_req_n did not take cmd_ready low");
+          end
+        end
+      end
+    end
+  end
+
+  // Watchdog
+  always @(posedge clk_core) begin
+    if (cycle > CYCLE_LIMIT) begin
+      report_outstanding();
+      note($sformatf("ring: %0d posted, %0d returned, %0d in flight; %0d commands queued, cmd_valid %0d",
+                     ring_posted, ring_received, ring_in_flight.size(), command_queue.size(), cmd_valid));
+      fail($sformatf("watchdog: run longer than %0d cycles", CYCLE_LIMIT));
+    end
+    if (checking && firm_outstanding() > 0 && cycle - last_return_cycle > STALL_LIMIT) begin
+      fail($sformatf("watchdog: no beat returned for %0d cycles with %0d commands outstanding", STALL_LIMIT,
+                     firm_outstanding()));
+    end
+  end
+
+  // Waiting
+  task automatic cycles(int count);
+    repeat (count) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) begin
+      @(posedge clk_ring);
+    end
+  endtask
+
+  task automatic wait_active(int port, logic level);
+    int start;
+    start = cycle;
+    while (lc_active[port] !== level) begin
+      @(posedge clk_core);
+      if (cycle - start > 5000) begin
+        fail($sformatf("lc%0d_active did not go to %0d", port, level));
+      end
+    end
+  endtask
+
+  // Register ring
+  task automatic ring_write(logic [7:0] address, logic [31:0] data);
+    ring_to_send.push_back({1'b0, 1'b1, NODE_ID, address, data});
+    ring_posted++;
+  endtask
+
+  task automatic ring_post(logic [49:0] message);
+    ring_to_send.push_back(message);
+    ring_posted++;
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [31:0] data);
+    int ticket;
+    ticket = ring_posted;
+    ring_post({1'b0, 1'b0, NODE_ID, address, 32'(rng.next())});
+    while (ring_received <= ticket) begin
+      @(posedge clk_ring);
+    end
+    if (!ring_read_data.exists(ticket)) begin
+      fail($sformatf("ring read of %02h was lost", address));
+    end
+    data = ring_read_data[ticket];
+  endtask
+
+  task automatic ring_expect(logic [7:0] address, logic [31:0] expected);
+    logic [31:0] value;
+    ring_read(address, value);
+    if (value != expected) begin
+      fail($sformatf("register %02h reads %08h, expected %08h", address, value, expected));
+    end
+  endtask
+
+  task automatic ring_wait_idle();
+    while (ring_received < ring_posted) begin
+      @(posedge clk_ring);
+    end
+  endtask
+
+  // Port configuration
+  task automatic configure_port(int port, bit enable, int quota, int allowance, logic [63:0] bar,
+                                logic [15:0] requester, logic [15:0] device);
+    logic [7:0] base;
+    base = 8'(16 * port);
+    port_bar[port] = bar;
+    requester_id[port] = requester;
+    device_id[port] = device;
+    port_ctrl[port] = {8'd0, 8'(allowance), 8'(quota), 7'd0, enable};
+    ring_write(base + REG_BAR_LO, bar[31:0]);
+    ring_write(base + REG_BAR_HI, bar[63:32]);
+    ring_write(base + REG_IDS, {device, requester});
+    ring_write(base + REG_PORT_CTRL, port_ctrl[port]);
+  endtask
+
+  task automatic set_port_enable(int port, bit enable);
+    port_ctrl[port][0] = enable;
+    ring_write(8'(16 * port) + REG_PORT_CTRL, port_ctrl[port]);
+  endtask
+
+  function automatic logic [63:0] random_bar(int port);
+    logic [63:0] bar;
+    bar = rng.next();
+    bar[11:0] = 12'd0;
+    if (port % 2 == 0) begin
+      bar[63:32] = 32'd0;
+    end
+    return bar;
+  endfunction
+
+  // Every port enabled with the given allowance; quota 0 asks for a random weight
+  task automatic configure_all(int allowance, int quota);
+    for (int k = 0; k < 4; k++) begin
+      configure_port(k, 1, (quota == 0) ? rng.range(1, 255) : quota, allowance, random_bar(k),
+                     16'(rng.next()), 16'(rng.next()));
+    end
+    ring_wait_idle();
+    for (int k = 0; k < 4; k++) begin
+      wait_active(k, 1);
+    end
+  endtask
+
+  // Turn ports off and on again, so that a new allowance is sampled
+  task automatic reconfigure_all(int allowance, int quota);
+    for (int k = 0; k < 4; k++) begin
+      set_port_enable(k, 0);
+    end
+    ring_wait_idle();
+    for (int k = 0; k < 4; k++) begin
+      wait_active(k, 0);
+    end
+    configure_all(allowance, quota);
+  endtask
+
+  // Commands
+  function automatic command_t make_command(logic [63:0] offset, int length, int stream);
+    command_t command;
+    command = '0;
+    command.offset = offset;
+    command.len_m1 = 12'(length - 1);
+    command.stream = 6'(stream);
+    command.tc = 3'(rng.next());
+    command.ns = rng.chance(50);
+    return command;
+  endfunction
+
+  function automatic logic [63:0] random_offset();
+    logic [63:0] offset;
+    offset = rng.next();
+    offset[63:36] = '0;
+    return offset;
+  endfunction
+
+  function automatic command_t random_command(int max_length, int streams, int attribute_percent);
+    command_t command;
+    int length;
+    length = rng.chance(20) ? rng.range(1, 64) : rng.range(1, max_length);
+    command = make_command(random_offset(), length, rng.below(streams));
+    command.ro = rng.chance(attribute_percent);
+    command.ido = rng.chance(attribute_percent);
+    return command;
+  endfunction
+
+  function automatic command_t aligned_command(int stream);
+    logic [63:0] offset;
+    offset = random_offset();
+    offset[11:0] = 12'd0;
+    return make_command(offset, 4096, stream);
+  endfunction
+
+  function automatic command_t unaligned_command(int stream);
+    logic [63:0] offset;
+    offset = random_offset();
+    if (offset[8:0] == 9'd0) begin
+      offset[8:0] = 9'h0FC;
+    end
+    return make_command(offset, 4096, stream);
+  endfunction
+
+  task automatic send(command_t command);
+    command_queue.push_back(command);
+  endtask
+
+  task automatic send_random(int count, int max_length, int streams, int attribute_percent);
+    repeat (count) begin
+      send(random_command(max_length, streams, attribute_percent));
+    end
+  endtask
+
+  // Until every queued command has been taken
+  task automatic wait_sent();
+    while (command_queue.size() > 0 || cmd_valid) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  function automatic command_record newest_command(int stream);
+    int size;
+    size = stream_queue[stream].size();
+    return (size > 0) ? stream_queue[stream][size - 1] : null;
+  endfunction
+
+  // Every command returned; commands that a reset may have lost and no port saw are dropped after a quiet spell
+  task automatic wait_done(int limit);
+    int start;
+    start = cycle;
+    forever begin
+      @(posedge clk_core);
+      if (command_queue.size() == 0 && !cmd_valid) begin
+        if (commands_outstanding() == 0) begin
+          break;
+        end
+        if (firm_outstanding() == 0 && cycle - last_return_cycle > 1000 && cycle - start > 1000) begin
+          drop_lost_commands();
+          break;
+        end
+      end
+      if (cycle - start > limit) begin
+        report_outstanding();
+        fail($sformatf("%0d commands not returned after %0d cycles", commands_outstanding(), limit));
+      end
+    end
+  endtask
+
+  // Resets
+  task automatic core_reset(int length);
+    @(posedge clk_core);
+    rst_core_n <= 0;
+    core_reset_start = cycle + 1;
+    core_reset_pending = 1;
+    core_watch = 1;
+    ready_low_seen = 0;
+    active_low_seen = '0;
+    return_low_seen = 0;
+    reset_registers();
+    for (int k = 0; k < 4; k++) begin
+      no_requests[k] = 0;
+    end
+    cycles(length);
+    rst_core_n <= 1;
+    core_reset_end = cycle + 1;
+    note($sformatf("rst_core_n low for %0d cycles", length));
+  endtask
+
+  task automatic req_reset(int length);
+    while (!req_edge) begin
+      @(posedge clk_core);
+    end
+    @(posedge clk_core);
+    rst_req_n <= 0;
+    req_reset_start = cycle + 1;
+    req_watch = 1;
+    ready_low_seen = 0;
+    // Commands taken until rst_req_n has passed its three-stage synchronizer may be lost
+    mark_unclaimed_may_be_lost();
+    lose_window_end = cycle + 17;
+    cycles(length);
+    rst_req_n <= 1;
+    note($sformatf("rst_req_n low for %0d cycles", length));
+  endtask
+
+  task automatic link_reset(int port, int length);
+    @(posedge clk_core);
+    rst_lnk_n[port] <= 0;
+    lnk_reset_start[port] = cycle + 1;
+    cycles(length);
+    rst_lnk_n[port] <= 1;
+    note($sformatf("rst_lnk_n[%0d] low for %0d cycles", port, length));
+  endtask
+
+  task automatic power_up();
+    rst_core_n = 0;
+    rst_req_n = 0;
+    rst_ring_n = 0;
+    rst_lnk_n = '0;
+    div_sync = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    checking = 0;
+    core_reset_start = 0;
+    core_reset_end = 0;
+    req_reset_start = 0;
+    for (int k = 0; k < 4; k++) begin
+      lnk_reset_start[k] = 0;
+    end
+    core_watch = 0;
+    req_watch = 0;
+    cycles(4);
+    div_sync <= 1;
+    cycles(1);
+    div_sync <= 0;
+    cycles(25);
+    checking = 1;
+    cycles(75);
+    rst_core_n <= 1;
+    rst_req_n <= 1;
+    rst_ring_n <= 1;
+    rst_lnk_n <= '1;
+    core_reset_end = cycle + 1;
+  endtask
+
+  // Completions held back until every port has taken all the commands that fit, so lost slots or tags show
+  task automatic check_free_resources();
+    command_record records[$];
+    int start;
+    int split;
+    wait_done(20000);
+    for (int k = 0; k < 4; k++) begin
+      profile[k].completion_hold = 1;
+    end
+    for (int i = 0; i < 16; i++) begin
+      send(aligned_command(i % 8));
+    end
+    wait_sent();
+    for (int s = 0; s < 8; s++) begin
+      foreach (stream_queue[s][i]) begin
+        records.push_back(stream_queue[s][i]);
+      end
+    end
+    start = cycle;
+    forever begin
+      cycles(16);
+      split = 0;
+      foreach (records[i]) begin
+        split += records[i].requests_seen;
+      end
+      if (split == 16 * 8) begin
+        break;
+      end
+      if (cycle - start > 4000) begin
+        fail($sformatf("free resources: %0d of 128 requests sent for 16 commands that fit every port", split));
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      profile[k].completion_hold = 0;
+    end
+    wait_done(20000);
+    note("free resources: every port took four 4 KB commands");
+  endtask
+
+  // Steady-state rate over a window, with the command queue kept full
+  task automatic measure_rate(int streams, int warm_up, int window, output real rate);
+    int start;
+    int first_beats;
+    start = cycle;
+    first_beats = 0;
+    while (cycle < start + warm_up + window) begin
+      while (command_queue.size() < 8) begin
+        send(aligned_command(rng.below(streams)));
+      end
+      @(posedge clk_core);
+      if (cycle == start + warm_up) begin
+        first_beats = beats_returned;
+      end
+    end
+    rate = 100.0 * real'(beats_returned - first_beats) / real'(window);
+  endtask
+
+  function automatic void set_profiles(int latency_min, int latency_max, int split, int ready_percent);
+    for (int k = 0; k < 4; k++) begin
+      profile[k].latency_min = latency_min;
+      profile[k].latency_max = latency_max;
+      profile[k].split = split;
+      profile[k].ready_percent = ready_percent;
+    end
+  endfunction
+
+  task automatic wait_posted_drained();
+    int start;
+    start = cycle;
+    while (posted_pending[0] + posted_pending[1] + posted_pending[2] + posted_pending[3] > 0) begin
+      @(posedge clk_core);
+      if (cycle - start > 5000) begin
+        fail("posted writes not committed");
+      end
+    end
+  endtask
+
+  task automatic check_counts(int port, int drops, int errors);
+    ring_expect(8'(16 * port) + REG_COUNT, {16'(errors), 16'(drops)});
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    real rate;
+    configure_all(32, 128);
+    set_profiles(40, 80, SPLIT_128, 100);
+    ret_ready_percent = 99;
+    measure_rate(64, 2000, 6000, rate);
+    $display("FIGURE return_rate_pct %0.1f", rate);
+    $display("FIGURE steady_start_ns %0.1f", $realtime - 6000.0 * period_ns);
+    $display("FIGURE steady_end_ns %0.1f", $realtime);
+    if (rate < WORKLOAD_FLOOR_PCT) begin
+      fail($sformatf("return rate %0.1f beats per 100 cycles with four links at full rate", rate));
+    end
+  endtask
+
+  task automatic run_single_stream();
+    real rate;
+    configure_all(32, 128);
+    set_profiles(40, 80, SPLIT_128, 100);
+    ret_ready_percent = 95;
+    measure_rate(1, 2000, 5000, rate);
+    $display("FIGURE single_stream_rate_pct %0.1f", rate);
+    if (rate < SINGLE_STREAM_FLOOR_PCT) begin
+      fail($sformatf("single-stream rate %0.1f beats per 100 cycles, limit 50", rate));
+    end
+  endtask
+
+  task automatic run_random();
+    int allowances [5] = '{0, 4, 8, 16, 64};
+    for (int k = 0; k < 4; k++) begin
+      configure_port(k, 1, rng.range(1, 255), allowances[rng.below(5)], random_bar(k), 16'(rng.next()),
+                     16'(rng.next()));
+      profile[k].latency_min = rng.range(4, 60);
+      profile[k].latency_max = profile[k].latency_min + rng.range(0, 200);
+      profile[k].split = SPLIT_RANDOM;
+      profile[k].reorder = 1;
+      profile[k].gap_percent = rng.range(0, 30);
+      profile[k].ready_percent = rng.range(40, 100);
+      profile[k].credit_delay_min = rng.range(2, 20);
+      profile[k].credit_delay_max = profile[k].credit_delay_min + rng.range(0, 100);
+      profile[k].arrive_percent = 10;
+      profile[k].commit_percent = 40;
+    end
+    ring_wait_idle();
+    for (int k = 0; k < 4; k++) begin
+      wait_active(k, 1);
+    end
+    ret_ready_percent = 50;
+    command_gap_percent = 30;
+    send_random(160, 4096, 16, 20);
+    wait_done(100000);
+  endtask
+
+  task automatic run_ordering();
+    command_t command;
+    int start;
+    configure_all(0, 128);
+    set_profiles(40, 120, SPLIT_RANDOM, 100);
+    for (int k = 0; k < 4; k++) begin
+      profile[k].arrive_percent = 20;
+      profile[k].commit_percent = 8;
+      profile[k].device_write_percent = 40;
+    end
+    ret_ready_percent = 80;
+
+    // Mixed attributes, commits lagging
+    send_random(60, 1024, 8, 35);
+    wait_done(40000);
+
+    // Commits stop while only other requesters' writes arrive: RO and IDO reads go on
+    for (int k = 0; k < 4; k++) begin
+      profile[k].arrive_percent = 0;
+      profile[k].commit_percent = 100;
+    end
+    wait_posted_drained();
+    for (int k = 0; k < 4; k++) begin
+      profile[k].commit_hold = 1;
+      profile[k].device_write_percent = 0;
+      profile[k].arrive_percent = 20;
+    end
+    cycles(100);
+    for (int i = 0; i < 12; i++) begin
+      command = random_command(1024, 1, 0);
+      command.stream = 6'd1;
+      command.ro = (i % 2 == 0);
+      command.ido = (i % 2 == 1);
+      send(command);
+    end
+    for (int i = 0; i < 6; i++) begin
+      command = random_command(1024, 1, 0);
+      command.stream = 6'd2;
+      send(command);
+    end
+    start = cycle;
+    while (command_queue.size() > 0 || cmd_valid || stream_queue[1].size() > 0) begin
+      @(posedge clk_core);
+      if (cycle - start > 8000) begin
+        fail("RO and IDO reads held behind uncommitted posted writes of other requesters");
+      end
+    end
+    if (stream_queue[2].size() != 6) begin
+      fail("a read returned ahead of uncommitted posted writes");
+    end
+    for (int k = 0; k < 4; k++) begin
+      profile[k].commit_hold = 0;
+      profile[k].commit_percent = 30;
+    end
+    wait_done(40000);
+
+    // IDO behind an uncommitted write of the port's own device
+    for (int k = 0; k < 4; k++) begin
+      profile[k].arrive_percent = 0;
+      profile[k].commit_percent = 100;
+    end
+    wait_posted_drained();
+    for (int k = 0; k < 4; k++) begin
+      profile[k].commit_hold = 1;
+      profile[k].device_write_percent = 100;
+      profile[k].arrive_percent = 20;
+    end
+    cycles(60);
+    for (int k = 0; k < 4; k++) begin
+      profile[k].arrive_percent = 0;
+    end
+    for (int i = 0; i < 6; i++) begin
+      command = random_command(1024, 1, 0);
+      command.stream = 6'd3;
+      command.ido = 1;
+      send(command);
+    end
+    cycles(1500);
+    if (stream_queue[3].size() != 6) begin
+      fail("an IDO read returned ahead of an uncommitted write of its own device");
+    end
+    for (int k = 0; k < 4; k++) begin
+      profile[k].commit_hold = 0;
+      profile[k].commit_percent = 30;
+    end
+    wait_done(40000);
+  endtask
+
+  task automatic run_credits();
+    command_record record;
+    int latency;
+    int worst;
+    int start;
+
+    // Allowance 8, unaligned 4 KB commands of nine requests
+    configure_all(8, 0);
+    set_profiles(40, 100, SPLIT_128, 100);
+    for (int k = 0; k < 4; k++) begin
+      profile[k].credit_delay_min = 20;
+      profile[k].credit_delay_max = 80;
+    end
+    ret_ready_percent = 80;
+    repeat (24) begin
+      send(unaligned_command(rng.below(8)));
+    end
+    wait_done(40000);
+
+    // One port with an allowance of 2: latency from a returned credit to the request that needed it
+    for (int k = 0; k < 4; k++) begin
+      set_port_enable(k, 0);
+    end
+    ring_wait_idle();
+    for (int k = 0; k < 4; k++) begin
+      wait_active(k, 0);
+    end
+    configure_port(0, 1, 128, 2, random_bar(0), 16'(rng.next()), 16'(rng.next()));
+    ring_wait_idle();
+    wait_active(0, 1);
+    cycles(100);
+    profile[0].credit_hold = 1;
+    repeat (2) begin
+      send(make_command(random_offset() & ~64'h1FF, 256, 0));
+    end
+    wait_done(5000);
+    worst = 0;
+    repeat (3) begin
+      send(make_command(random_offset() & ~64'h1FF, 256, 0));
+      wait_sent();
+      record = newest_command(0);
+      cycles(200);
+      if (record.port >= 0) begin
+        fail("request sent with no NPH credit left");
+      end
+      credit_release_requests[0]++;
+      start = cycle;
+      while (record.port < 0) begin
+        @(posedge clk_core);
+        if (cycle - start > 200) begin
+          fail("returned credit not used");
+        end
+      end
+      latency = record.first_header_cycle - credit_release_cycle[0];
+      note($sformatf("credit launched at %0d, request header at %0d", credit_release_cycle[0],
+                     record.first_header_cycle));
+      if (latency > worst) begin
+        worst = latency;
+      end
+      wait_done(5000);
+    end
+    $display("FIGURE credit_to_header_cycles %0d", worst);
+    $display("FIGURE credit_decision_cycles %0d", worst - DISPATCH_LATENCY);
+    if (worst - DISPATCH_LATENCY > CREDIT_DECISION_LIMIT) begin
+      fail($sformatf("a returned credit took %0d cycles to reach a steering decision", worst - DISPATCH_LATENCY));
+    end
+    profile[0].credit_hold = 0;
+    credit_release_requests[0] = 64;
+    cycles(100);
+
+    // Allowance 4: nine-request commands must not count a credit twice
+    reconfigure_all(4, 0);
+    for (int k = 0; k < 4; k++) begin
+      profile[k].credit_delay_min = 5;
+      profile[k].credit_delay_max = 60;
+    end
+    repeat (16) begin
+      send(unaligned_command(rng.below(8)));
+    end
+    wait_done(40000);
+  endtask
+
+  task automatic run_errors();
+    command_t command;
+    command_t next;
+    logic [63:0] base;
+    int drops;
+    int errors;
+    for (int k = 0; k < 4; k++) begin
+      configure_port(k, k == 0, 128, 0, random_bar(k), 16'(rng.next()), 16'(rng.next()));
+    end
+    ring_wait_idle();
+    wait_active(0, 1);
+    set_profiles(40, 80, SPLIT_128, 100);
+    ret_ready_percent = 70;
+    drops = 0;
+    errors = 0;
+
+    // UR on the first request and CA on the last of an unaligned 4 KB command
+    command = unaligned_command(1);
+    error_plan[request_first(command, 0)] = PLAN_UR;
+    error_plan[request_first(command, 8)] = PLAN_CA;
+    send(command);
+    wait_done(10000);
+    errors += 2;
+    check_counts(0, drops, errors);
+
+    // Completion timeout after part of the data, then the late completion
+    command = make_command(random_offset() & ~64'h1FF, 512, 2);
+    error_plan[command.offset] = PLAN_TIMEOUT;
+    send(command);
+    wait_done(10000);
+    cycles(1500);
+    errors += 1;
+    drops += 1;
+    check_counts(0, drops, errors);
+
+    // Completion for an idle tag
+    idle_tag_completions[0] = 1;
+    cycles(200);
+    drops += 1;
+    check_counts(0, drops, errors);
+
+    // Over-long completion whose excess would land in the next command's slot
+    base = random_offset() & ~64'h1FF;
+    command = make_command(base + 64'h20, 96, 3);
+    error_plan[command.offset] = PLAN_OVERLONG;
+    next = make_command(base + 64'h1000, 512, 3);
+    send(command);
+    send(next);
+    wait_done(10000);
+    errors += 1;
+    check_counts(0, drops, errors);
+
+    // Byte count mismatch
+    command = make_command(random_offset() & ~64'h1FF, 512, 4);
+    error_plan[command.offset] = PLAN_MISMATCH;
+    send(command);
+    wait_done(10000);
+    errors += 1;
+    check_counts(0, drops, errors);
+
+    // Enough requests to cycle through every tag: withheld tags must stay unused
+    repeat (80) begin
+      send(make_command(random_offset() & ~64'h1FF, 2048, rng.below(8)));
+    end
+    wait_done(40000);
+
+    // Normal traffic on every port
+    for (int k = 1; k < 4; k++) begin
+      set_port_enable(k, 1);
+    end
+    ring_wait_idle();
+    for (int k = 1; k < 4; k++) begin
+      wait_active(k, 1);
+    end
+    send_random(60, 4096, 16, 20);
+    wait_done(40000);
+  endtask
+
+  task automatic run_unaligned();
+    logic [5:0] starts [5] = '{6'h10, 6'h04, 6'h24, 6'h3C, 6'h30};
+    logic [63:0] offset;
+    int length;
+    for (int k = 0; k < 4; k++) begin
+      configure_port(k, k == 0, 128, 0, random_bar(k), 16'(rng.next()), 16'(rng.next()));
+    end
+    ring_wait_idle();
+    wait_active(0, 1);
+    set_profiles(60, 60, SPLIT_SINGLE, 100);
+    ret_ready_percent = 90;
+
+    // One port saturated by short unaligned reads, each in one completion
+    repeat (160) begin
+      offset = random_offset();
+      offset[5:0] = starts[rng.below(5)];
+      send(make_command(offset, 64, rng.below(16)));
+    end
+    wait_done(40000);
+
+    // Requests ending 1 to 3 bytes past a completion boundary, split there
+    for (int k = 1; k < 4; k++) begin
+      set_port_enable(k, 1);
+    end
+    ring_wait_idle();
+    set_profiles(30, 60, SPLIT_LAST_BOUNDARY, 100);
+    for (int start = 0; start < 64; start++) begin
+      for (int tail = 1; tail <= 3; tail++) begin
+        offset = random_offset() & ~64'h1FF;
+        length = (64 - start) + 64 * rng.below(2) + tail;
+        send(make_command(offset + 64'(start), length, rng.below(16)));
+      end
+    end
+    wait_done(40000);
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    configure_all(16, 0);
+    set_profiles(40, 120, SPLIT_RANDOM, 90);
+    ret_ready_percent = 70;
+    send_random(80, 2048, 16, 10);
+    cycles(1500);
+
+    // Long reset; queued commands are taken in the first cycle after cmd_ready rises
+    send_random(30, 2048, 16, 10);
+    core_reset(60);
+    ring_expect(8'h20 + REG_PORT_CTRL, register_reset_value(8'h20));
+    ring_expect(8'h20 + REG_BAR_LO, 32'd0);
+    configure_all(16, 0);
+    cycles(1500);
+
+    // One-cycle pulse sampled between the divided clocks' edges
+    send_random(30, 2048, 16, 10);
+    while (!(lnk_count == 1'b0 && req_count == 2'd0)) begin
+      @(posedge clk_core);
+    end
+    core_reset(1);
+    ring_read(8'h30 + REG_PORT_CTRL, value);
+    if (value != register_reset_value(8'h30)) begin
+      fail($sformatf("PORT_CTRL[3] reads %08h after a one-cycle rst_core_n pulse", value));
+    end
+    configure_all(16, 0);
+    send_random(30, 2048, 16, 10);
+    wait_done(40000);
+    check_free_resources();
+  endtask
+
+  task automatic run_reset_req();
+    configure_all(16, 0);
+    set_profiles(40, 120, SPLIT_RANDOM, 90);
+    ret_ready_percent = 70;
+    send_random(60, 2048, 16, 10);
+    cycles(1200);
+    send_random(30, 2048, 16, 10);
+    req_reset(40);
+    cycles(1000);
+    send_random(30, 2048, 16, 10);
+    req_reset(4);
+    send_random(20, 2048, 16, 10);
+    wait_done(40000);
+  endtask
+
+  task automatic run_reset_lnk();
+    logic [31:0] earlier;
+    logic [31:0] later;
+    configure_all(16, 0);
+    set_profiles(40, 120, SPLIT_RANDOM, 90);
+    ret_ready_percent = 70;
+    send_random(80, 4096, 16, 10);
+    cycles(1500);
+
+    // Link reset in mid-traffic; a credit, a commit and a completion in the first cycle after
+    ring_read(8'h10 + REG_COUNT, earlier);
+    first_cycle_extras[1] = 1;
+    link_reset(1, 60);
+    wait_active(1, 1);
+    cycles(300);
+    ring_read(8'h10 + REG_COUNT, later);
+    if (later[15:0] != earlier[15:0] + 16'd1) begin
+      fail($sformatf("DROP_COUNT[1] went from %0d to %0d over a completion in the first cycle after reset",
+                     earlier[15:0], later[15:0]));
+    end
+    send_random(40, 4096, 16, 10);
+    cycles(800);
+
+    // Disable and enable in mid-traffic
+    set_port_enable(1, 0);
+    ring_wait_idle();
+    wait_active(1, 0);
+    cycles(200);
+    set_port_enable(1, 1);
+    ring_wait_idle();
+    wait_active(1, 1);
+    send_random(40, 4096, 16, 10);
+    wait_done(40000);
+    check_free_resources();
+  endtask
+
+  task automatic run_reset_ring();
+    int ticket;
+    logic [31:0] value;
+    configure_all(16, 0);
+    set_profiles(40, 120, SPLIT_RANDOM, 90);
+    ret_ready_percent = 70;
+    send_random(60, 4096, 16, 10);
+    cycles(800);
+
+    // A read in flight when the ring transport resets is lost
+    ring_post({1'b0, 1'b0, NODE_ID, 8'h10 + REG_IDS, 32'd0});
+    ring_cycles(1);
+    rst_ring_n <= 0;
+    ring_cycles(5);
+    ring_received += ring_in_flight.size();
+    ring_in_flight.delete();
+
+    // Waiting on ring_in when ready rises
+    ticket = ring_posted;
+    ring_post({1'b0, 1'b0, NODE_ID, REG_BLOCK_ID, 32'd0});
+    ring_cycles(3);
+    rst_ring_n <= 1;
+    note("rst_ring_n low for 8 ring cycles");
+    while (ring_received <= ticket) begin
+      @(posedge clk_ring);
+    end
+    if (ring_read_data[ticket] != register_reset_value(REG_BLOCK_ID)) begin
+      fail("BLOCK_ID read after rst_ring_n");
+    end
+    for (int k = 0; k < 4; k++) begin
+      ring_read(8'(16 * k) + REG_PORT_CTRL, value);
+      if (value != port_ctrl[k]) begin
+        fail($sformatf("PORT_CTRL[%0d] changed over rst_ring_n", k));
+      end
+    end
+    send_random(30, 4096, 16, 10);
+    wait_done(40000);
+  endtask
+
+  task automatic run_config();
+    logic [7:0] unused [5] = '{8'h05, 8'h0F, 8'h35, 8'h41, 8'hFF};
+    logic [49:0] message;
+    command_t command;
+
+    // Reset values, unused and read-only addresses
+    ring_expect(REG_BLOCK_ID, 32'h4E50_0001);
+    for (int k = 0; k < 4; k++) begin
+      for (int field = 0; field <= 4; field++) begin
+        ring_expect(8'(16 * k + field), register_reset_value(8'(16 * k + field)));
+      end
+    end
+    foreach (unused[i]) begin
+      ring_write(unused[i], 32'(rng.next()));
+      ring_expect(unused[i], 32'd0);
+    end
+    ring_write(REG_BLOCK_ID, 32'(rng.next()));
+    ring_write(8'h20 + REG_COUNT, 32'(rng.next()));
+    ring_expect(REG_BLOCK_ID, 32'h4E50_0001);
+    ring_expect(8'h20 + REG_COUNT, 32'd0);
+
+    // Messages for other nodes, and ones already served, pass unchanged and in order
+    for (int i = 0; i < 12; i++) begin
+      message = 50'(rng.next());
+      case (i % 3)
+        0: begin
+          if (message[47:40] == NODE_ID) begin
+            message[47:40] = 8'h11;
+          end
+        end
+        1: begin
+          message[47:40] = NODE_ID;
+          message[49] = 1'b1;
+        end
+        default: begin
+          message = {1'b0, 1'b0, NODE_ID, REG_BLOCK_ID, 32'(rng.next())};
+        end
+      endcase
+      ring_post(message);
+    end
+    ring_wait_idle();
+
+    // Quota 0, disabled, BAR below and above 4 GB
+    configure_port(0, 1, 0, 0, random_bar(0), 16'h0100, 16'h0101);
+    configure_port(1, 0, 100, 0, random_bar(1), 16'h0200, 16'h0201);
+    configure_port(2, 1, 100, 0, 64'h0000_0000_4000_0000, 16'h0300, 16'h0301);
+    configure_port(3, 1, 100, 8, 64'h0000_0080_0000_0000, 16'h0400, 16'h0401);
+    ring_write(8'h10 + REG_BAR_LO, 32'hABCD_EFFF);
+    port_bar[1][31:0] = 32'hABCD_E000;
+    ring_wait_idle();
+    wait_active(2, 1);
+    wait_active(3, 1);
+    for (int k = 0; k < 4; k++) begin
+      logic [7:0] base;
+      base = 8'(16 * k);
+      ring_expect(base + REG_PORT_CTRL, port_ctrl[k]);
+      ring_expect(base + REG_BAR_LO, port_bar[k][31:0]);
+      ring_expect(base + REG_BAR_HI, port_bar[k][63:32]);
+      ring_expect(base + REG_IDS, {device_id[k], requester_id[k]});
+    end
+    no_requests[0] = 1;
+    no_requests[1] = 1;
+    ret_ready_percent = 70;
+    repeat (40) begin
+      command = random_command(4096, 8, 10);
+      command.offset[63:30] = '0;
+      send(command);
+    end
+    wait_done(40000);
+
+    // Port 2's window now crosses 4 GB; ports 0 and 1 take part
+    set_port_enable(0, 0);
+    set_port_enable(2, 0);
+    ring_wait_idle();
+    wait_active(0, 0);
+    wait_active(2, 0);
+    no_requests[0] = 0;
+    no_requests[1] = 0;
+    configure_port(0, 1, 50, 0, random_bar(0), 16'h0100, 16'h0101);
+    configure_port(1, 1, 50, 0, random_bar(1), 16'h0200, 16'h0201);
+    configure_port(2, 1, 100, 0, 64'h0000_0000_C000_0000, 16'h0300, 16'h0301);
+    ring_wait_idle();
+    for (int k = 0; k < 4; k++) begin
+      wait_active(k, 1);
+    end
+    repeat (40) begin
+      command = random_command(4096, 8, 10);
+      command.offset[63:31] = '0;
+      send(command);
+    end
+    wait_done(40000);
+
+    // div_sync on the aligned phase in mid-traffic changes nothing
+    send_random(30, 2048, 8, 10);
+    cycles(300);
+    // Counters are read at the falling edge, so the pulse is sampled at the
+    // next rising edge with no race against their update.
+    do begin
+      @(negedge clk_core);
+    end while (!(lnk_count == 1'b1 && req_count == 2'd3));
+    div_sync = 1;
+    @(negedge clk_core);
+    div_sync = 0;
+    note("div_sync on the aligned phase");
+    wait_done(40000);
+
+    // div_sync on a misaligned phase while idle: both sides move together
+    for (int k = 0; k < 4; k++) begin
+      profile[k].arrive_percent = 0;
+    end
+    wait_posted_drained();
+    cycles(50);
+    do begin
+      @(negedge clk_core);
+    end while (!(lnk_count == 1'b1 && req_count == 2'd1));
+    div_sync = 1;
+    @(negedge clk_core);
+    div_sync = 0;
+    note("div_sync on a misaligned phase");
+    cycles(50);
+    send_random(30, 2048, 8, 10);
+    wait_done(40000);
+  endtask
+
+  task automatic finish_run();
+    wait_done(40000);
+    cycles(200);
+    if (commands_outstanding() != 0) begin
+      fail("commands outstanding at the end");
+    end
+    note($sformatf("%0d commands taken, %0d returned, %0d lost; %0d beats, %0d with ret_error, %0d behind posted writes",
+                   commands_accepted, commands_returned, commands_lost, beats_returned, beats_in_error,
+                   beats_held_by_order));
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Each run is its own process, which keeps the simulator's code for each one apart
+  initial begin
+    initialise();
+    seed = 64'd1;
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(seed ^ 64'h7E57_0000);
+    $display("test %s seed %0d period %0.3f ns", test, seed, period_ns);
+    if (!(test inside {"workload", "single_stream", "random", "ordering", "credits", "errors", "unaligned",
+                       "reset_core", "reset_req", "reset_lnk", "reset_ring", "config"})) begin
+      fail($sformatf("unknown test %s", test));
+    end
+    power_up();
+    powered = 1;
+    wait (run_done);
+    finish_run();
+  end
+
+  initial begin
+    wait (powered);
+    if (test == "workload") begin
+      run_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test == "single_stream") begin
+      run_single_stream();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test == "random") begin
+      run_random();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test == "ordering") begin
+      run_ordering();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test == "credits") begin
+      run_credits();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test == "errors") begin
+      run_errors();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test == "unaligned") begin
+      run_unaligned();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test == "reset_core") begin
+      run_reset_core();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test == "reset_req") begin
+      run_reset_req();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test == "reset_lnk") begin
+      run_reset_lnk();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test == "reset_ring") begin
+      run_reset_ring();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (powered);
+    if (test == "config") begin
+      run_config();
+      run_done = 1;
+    end
+  end
+
+endmodule
