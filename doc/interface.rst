@@ -632,7 +632,8 @@ domain. No port takes a transfer while the logic behind it is in reset.
    * - rst_lnk_n[K]
      - port K's link logic
      - lcK_active low; port K gets no command; every command in its queue
-       returns in order, with ret_error on each slot it had not yet completed
+       returns in order, with ret_error on each slot that was not yet ready
+       (complete and its posted writes committed)
    * - rst_ring_n
      - the ring transport
      - ring_in_ready and ring_out_valid low; a held message is lost

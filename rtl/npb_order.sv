@@ -5,7 +5,7 @@
 // slot keeps complete, error and waiting bits and its stamp, and a waiting slot is
 // released when the commit count reaches its stamp. Slots of commands that were in the
 // queue while the link logic was in reset count as ready, with an error mark where they
-// were not complete.
+// were not yet ready.
 module npb_order (
   input  logic        clk_core,
   input  logic        clk_lnk,
@@ -235,10 +235,8 @@ module npb_order (
   logic [127:0] window_select [3];
   logic [2:0]   window_ready;
   logic [2:0]   window_error;
-  logic [2:0]   window_complete;
   logic [1:0]   slot_ready;
   logic [1:0]   slot_error;
-  logic [1:0]   slot_complete;
   logic [1:0]   slot_cancelled;
 
   assign window_select[0] = return_slot;
@@ -247,13 +245,11 @@ module npb_order (
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      window_complete[k] = |(complete & window_select[k]);
       window_error[k] = |(error & window_select[k]);
       window_ready[k] = |(complete & ~waiting & window_select[k]);
     end
     slot_ready = done_in ? window_ready[2:1] : window_ready[1:0];
     slot_error = done_in ? window_error[2:1] : window_error[1:0];
-    slot_complete = done_in ? window_complete[2:1] : window_complete[1:0];
     slot_cancelled[0] = (cancelled_next >= 8'd1);
     slot_cancelled[1] = (cancelled_next >= 8'd2);
   end
@@ -264,7 +260,7 @@ module npb_order (
       rel_slot_error <= '0;
     end else begin
       rel_slot_ready <= slot_ready | slot_cancelled;
-      rel_slot_error <= slot_error | (slot_cancelled & ~slot_complete);
+      rel_slot_error <= slot_error | (slot_cancelled & ~slot_ready);
     end
   end
 
