@@ -157,7 +157,7 @@ Units
      - clk_core
      - north band, centre, output registers along the ret\_ pins
      - next-sequence table, head choice, beat assembly, 4:1 merge,
-       3-entry output queue, slot and command release
+       4-entry output queue, slot and command release
    * - npb_ring_node
      - top
      - clk_ring, clk_core
@@ -333,8 +333,11 @@ stream's next. At each clk_core edge two ports' buffers are readable (see `SRAM
 access schedule`_), and the engine reads one beat from one of them that is
 eligible and has a ready slot, in round robin. A beat is the even and odd word
 at the same row. The SRAM outputs go through a merge of ports 0 and 1, a merge
-of ports 2 and 3 and a final merge, with no capture register, into a 3-entry
-output queue whose last entry is the ret\_ output register. That path is about
+of ports 2 and 3 and a final merge, with no capture register, into a 4-entry
+output queue whose last entry is the ret\_ output register. The first plan had
+three entries, but a read takes three edges from its decision to its data in
+the queue, so three entries cap the rate at 75 beats per 100 cycles while
+ret_ready is high; four keep one beat per cycle. That path is about
 240 ps of derated SRAM clock-to-output and 400 ps of wire and muxes.
 
 ``ret_ready`` selects hold or load of the output registers directly, within a
@@ -441,13 +444,21 @@ uses it closes:
    * - 6
      - S2 closes with the reservation
 
-The worst case is 6 cycles, and 2 are spare. The wire from a partition's hr\_
+A credit that reaches the counter during the S2 of a decision that did not
+include it is used by the next S1, so the worst case is 7 cycles (the steering
+model finds it), and 1 is spare. The wire from a partition's hr\_
 outputs to the steering counters is about 280 um, roughly 200 ps on buffered
 M7, and it gets no pipeline register. Tag frees and hr_link_up take the same
 path. Slot and queue frees come from the return engine inside the top.
 
 Counting from the block's capture edge and retrying a waiting command only
 after a clk_req edge, as the first plan did, gave 9 to 11 cycles (DR-4).
+
+The dispatch latency, from the S2 close to lcK_req_valid of the command's first
+request, is 10 clk_core cycles when the port's splitter is idle and holds the
+credit. The bench subtracts it from the time between lcK_cred and the request
+that the credit released, so that the credit path is checked from outside
+the block.
 
 Clocks
 ------
@@ -612,8 +623,8 @@ goes through a core reset sequencer in npb_reset_ctl:
    * - signal
      - behaviour
    * - lnk_hold
-     - asserted as soon as the synchronized rst_core_n is seen, held at least
-       16 clk_core cycles, and released last. It resets the clk_req logic and
+     - asserted one edge after the synchronized rst_core_n is seen, held at
+       least 24 clk_core cycles, and released 8 cycles after core_rst. It resets the clk_req logic and
        the partitions' link logic, so cmd_ready and all lcK_active fall.
    * - core_rst
      - asserted 8 clk_core cycles after lnk_hold, held while rst_core_n is low
