@@ -12,6 +12,11 @@ SIM_SOURCES := rtl/npb_pkg.sv \
 SIM_RUNS := workload:1 single_stream:2 random:3 ordering:4 credits:5 errors:6 unaligned:7 \
 	reset_core:8 reset_req:9 reset_lnk:10 reset_ring:11 config:12
 
+# Extra options, for example SIM_BUILD_FLAGS="--x-initial unique --x-assign unique" with
+# SIM_RUN_FLAGS=+verilator+rand+reset+2 and a SIM_DIR of its own, to start from random register values
+SIM_BUILD_FLAGS :=
+SIM_RUN_FLAGS :=
+
 ifneq ($(TEST),)
 SIM_SELECTED := $(TEST):$(if $(SEED),$(SEED),1)
 else
@@ -25,7 +30,7 @@ sim-build: $(SIM_DIR)/Vnpb_tb
 $(SIM_DIR)/Vnpb_tb: $(SIM_SOURCES)
 	@mkdir -p $(SIM_DIR)
 	@echo "building $(SIM_DIR)/Vnpb_tb"
-	@verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module npb_tb \
+	@verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module npb_tb $(SIM_BUILD_FLAGS) \
 		--Mdir $(SIM_DIR) -o Vnpb_tb $(SIM_SOURCES) > $(SIM_DIR)/build.log 2>&1 \
 		|| { tail -20 $(SIM_DIR)/build.log; exit 1; }
 
@@ -35,7 +40,7 @@ sim: $(SIM_DIR)/Vnpb_tb
 	for run in $(SIM_SELECTED); do \
 		test=$${run%%:*}; seed=$${run##*:}; log=$(SIM_DIR)/$$test.$$seed.log; \
 		start=$$(date +%s.%N); \
-		$(SIM_DIR)/Vnpb_tb +test=$$test +seed=$$seed +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+		$(SIM_DIR)/Vnpb_tb $(SIM_RUN_FLAGS) +test=$$test +seed=$$seed +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		figures=$$(grep '^FIGURE' $$log | cut -d' ' -f2- | tr '\n' ' '); \
 		if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \

@@ -98,6 +98,7 @@ package npb_bench_pkg;
     bit error;
     bit withhold;
     bit stale;
+    bit arrival_after;
     int delay;
 
     function new(logic [63:0] first_value, logic [63:0] last_value, int byte_count_value);
@@ -111,6 +112,7 @@ package npb_bench_pkg;
       error = 0;
       withhold = 0;
       stale = 0;
+      arrival_after = 0;
       delay = 0;
     endfunction
 
@@ -156,6 +158,9 @@ package npb_bench_pkg;
   localparam int PLAN_TIMEOUT = 3;
   localparam int PLAN_OVERLONG = 4;
   localparam int PLAN_MISMATCH = 5;
+  localparam int PLAN_SECOND_FIRST = 6;
+  localparam int PLAN_LATE_FULL = 7;
+  localparam int PLAN_STAMP = 8;
 
   // Link controller behaviour of one port
   class link_profile;
@@ -242,6 +247,8 @@ package npb_bench_pkg;
   bit first_cycle_extras[4];
   int credit_release_requests[4];
   int credit_release_cycle[4];
+  int posted_requests[4];
+  int withheld_reused[4];
   bit core_reset_pending;
   int lose_window_end;
   int last_link_down_cycle;
@@ -291,6 +298,8 @@ package npb_bench_pkg;
         first_cycle_extras[k] = 0;
         credit_release_requests[k] = 0;
         credit_release_cycle[k] = -1;
+        posted_requests[k] = 0;
+        withheld_reused[k] = 0;
       end
       ret_ready_percent = 70;
       command_gap_percent = 0;

@@ -14,7 +14,8 @@ module npb_tb;
   localparam real SINGLE_STREAM_FLOOR_PCT = 45.0;
   localparam int CREDIT_DECISION_LIMIT = 8;
 
-  // Steering decision to request header at an idle port, taken off the measured credit latency
+  // Steering decision to request header at an idle port, in clk_core cycles. The value is measured
+  // on the design and stated in the specification; the credit run takes it off its measured latency.
   localparam int DISPATCH_LATENCY = 10;
 
   // Clocks and dividers
@@ -26,7 +27,7 @@ module npb_tb;
   logic lnk_edge;
   logic req_edge;
 
-  // Block ports
+  // Block ports as the models drive and see them
   logic div_sync;
   logic req_phase;
   logic rst_core_n;
@@ -36,7 +37,6 @@ module npb_tb;
   logic test_mode;
   logic scan_en;
   logic [11:0] scan_in;
-  logic [11:0] scan_out;
   logic cmd_valid;
   logic cmd_ready;
   logic [95:0] cmd_data;
@@ -71,6 +71,51 @@ module npb_tb;
   logic ring_out_ready;
   logic [49:0] ring_out_data;
 
+  // Block pins, behind the relay
+  logic pin_div_sync;
+  logic pin_req_phase;
+  logic pin_rst_core_n;
+  logic pin_rst_req_n;
+  logic pin_rst_ring_n;
+  logic [3:0] pin_rst_lnk_n;
+  logic pin_test_mode;
+  logic pin_scan_en;
+  logic [11:0] pin_scan_in;
+  logic [11:0] pin_scan_out;
+  logic pin_cmd_valid;
+  logic pin_cmd_ready;
+  logic [95:0] pin_cmd_data;
+  logic pin_ret_valid;
+  logic pin_ret_ready;
+  logic [511:0] pin_ret_data;
+  logic [5:0] pin_ret_stream;
+  logic [7:0] pin_ret_user;
+  logic pin_ret_first;
+  logic pin_ret_last;
+  logic [5:0] pin_ret_start;
+  logic [5:0] pin_ret_end;
+  logic pin_ret_error;
+  logic pin_lc_req_valid [4];
+  logic pin_lc_req_ready [4];
+  logic [127:0] pin_lc_req_hdr [4];
+  logic pin_lc_cpl_valid [4];
+  logic pin_lc_cpl_sop [4];
+  logic pin_lc_cpl_eop [4];
+  logic [95:0] pin_lc_cpl_hdr [4];
+  logic [255:0] pin_lc_cpl_data [4];
+  logic [3:0] pin_lc_cred [4];
+  logic pin_lc_pw_arrive [4];
+  logic [15:0] pin_lc_pw_rid [4];
+  logic pin_lc_pw_commit [4];
+  logic pin_lc_active [4];
+  logic pin_lc_phase [4];
+  logic pin_ring_in_valid;
+  logic pin_ring_in_ready;
+  logic [49:0] pin_ring_in_data;
+  logic pin_ring_out_valid;
+  logic pin_ring_out_ready;
+  logic [49:0] pin_ring_out_data;
+
   // Bench state
   logic [63:0] seed;
   string test;
@@ -92,92 +137,180 @@ module npb_tb;
   npb_top dut (
     .clk_core(clk_core),
     .clk_ring(clk_ring),
-    .div_sync(div_sync),
-    .req_phase(req_phase),
-    .rst_core_n(rst_core_n),
-    .rst_req_n(rst_req_n),
-    .rst_ring_n(rst_ring_n),
-    .rst_lnk_n(rst_lnk_n),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
-    .cmd_valid(cmd_valid),
-    .cmd_ready(cmd_ready),
-    .cmd_data(cmd_data),
-    .ret_valid(ret_valid),
-    .ret_ready(ret_ready),
-    .ret_data(ret_data),
-    .ret_stream(ret_stream),
-    .ret_user(ret_user),
-    .ret_first(ret_first),
-    .ret_last(ret_last),
-    .ret_start(ret_start),
-    .ret_end(ret_end),
-    .ret_error(ret_error),
-    .lc0_req_valid(lc_req_valid[0]),
-    .lc0_req_ready(lc_req_ready[0]),
-    .lc0_req_hdr(lc_req_hdr[0]),
-    .lc0_cpl_valid(lc_cpl_valid[0]),
-    .lc0_cpl_sop(lc_cpl_sop[0]),
-    .lc0_cpl_eop(lc_cpl_eop[0]),
-    .lc0_cpl_hdr(lc_cpl_hdr[0]),
-    .lc0_cpl_data(lc_cpl_data[0]),
-    .lc0_cred(lc_cred[0]),
-    .lc0_pw_arrive(lc_pw_arrive[0]),
-    .lc0_pw_rid(lc_pw_rid[0]),
-    .lc0_pw_commit(lc_pw_commit[0]),
-    .lc0_active(lc_active[0]),
-    .lc0_phase(lc_phase[0]),
-    .lc1_req_valid(lc_req_valid[1]),
-    .lc1_req_ready(lc_req_ready[1]),
-    .lc1_req_hdr(lc_req_hdr[1]),
-    .lc1_cpl_valid(lc_cpl_valid[1]),
-    .lc1_cpl_sop(lc_cpl_sop[1]),
-    .lc1_cpl_eop(lc_cpl_eop[1]),
-    .lc1_cpl_hdr(lc_cpl_hdr[1]),
-    .lc1_cpl_data(lc_cpl_data[1]),
-    .lc1_cred(lc_cred[1]),
-    .lc1_pw_arrive(lc_pw_arrive[1]),
-    .lc1_pw_rid(lc_pw_rid[1]),
-    .lc1_pw_commit(lc_pw_commit[1]),
-    .lc1_active(lc_active[1]),
-    .lc1_phase(lc_phase[1]),
-    .lc2_req_valid(lc_req_valid[2]),
-    .lc2_req_ready(lc_req_ready[2]),
-    .lc2_req_hdr(lc_req_hdr[2]),
-    .lc2_cpl_valid(lc_cpl_valid[2]),
-    .lc2_cpl_sop(lc_cpl_sop[2]),
-    .lc2_cpl_eop(lc_cpl_eop[2]),
-    .lc2_cpl_hdr(lc_cpl_hdr[2]),
-    .lc2_cpl_data(lc_cpl_data[2]),
-    .lc2_cred(lc_cred[2]),
-    .lc2_pw_arrive(lc_pw_arrive[2]),
-    .lc2_pw_rid(lc_pw_rid[2]),
-    .lc2_pw_commit(lc_pw_commit[2]),
-    .lc2_active(lc_active[2]),
-    .lc2_phase(lc_phase[2]),
-    .lc3_req_valid(lc_req_valid[3]),
-    .lc3_req_ready(lc_req_ready[3]),
-    .lc3_req_hdr(lc_req_hdr[3]),
-    .lc3_cpl_valid(lc_cpl_valid[3]),
-    .lc3_cpl_sop(lc_cpl_sop[3]),
-    .lc3_cpl_eop(lc_cpl_eop[3]),
-    .lc3_cpl_hdr(lc_cpl_hdr[3]),
-    .lc3_cpl_data(lc_cpl_data[3]),
-    .lc3_cred(lc_cred[3]),
-    .lc3_pw_arrive(lc_pw_arrive[3]),
-    .lc3_pw_rid(lc_pw_rid[3]),
-    .lc3_pw_commit(lc_pw_commit[3]),
-    .lc3_active(lc_active[3]),
-    .lc3_phase(lc_phase[3]),
-    .ring_in_valid(ring_in_valid),
-    .ring_in_ready(ring_in_ready),
-    .ring_in_data(ring_in_data),
-    .ring_out_valid(ring_out_valid),
-    .ring_out_ready(ring_out_ready),
-    .ring_out_data(ring_out_data)
+    .div_sync(pin_div_sync),
+    .req_phase(pin_req_phase),
+    .rst_core_n(pin_rst_core_n),
+    .rst_req_n(pin_rst_req_n),
+    .rst_ring_n(pin_rst_ring_n),
+    .rst_lnk_n(pin_rst_lnk_n),
+    .test_mode(pin_test_mode),
+    .scan_en(pin_scan_en),
+    .scan_in(pin_scan_in),
+    .scan_out(pin_scan_out),
+    .cmd_valid(pin_cmd_valid),
+    .cmd_ready(pin_cmd_ready),
+    .cmd_data(pin_cmd_data),
+    .ret_valid(pin_ret_valid),
+    .ret_ready(pin_ret_ready),
+    .ret_data(pin_ret_data),
+    .ret_stream(pin_ret_stream),
+    .ret_user(pin_ret_user),
+    .ret_first(pin_ret_first),
+    .ret_last(pin_ret_last),
+    .ret_start(pin_ret_start),
+    .ret_end(pin_ret_end),
+    .ret_error(pin_ret_error),
+    .lc0_req_valid(pin_lc_req_valid[0]),
+    .lc0_req_ready(pin_lc_req_ready[0]),
+    .lc0_req_hdr(pin_lc_req_hdr[0]),
+    .lc0_cpl_valid(pin_lc_cpl_valid[0]),
+    .lc0_cpl_sop(pin_lc_cpl_sop[0]),
+    .lc0_cpl_eop(pin_lc_cpl_eop[0]),
+    .lc0_cpl_hdr(pin_lc_cpl_hdr[0]),
+    .lc0_cpl_data(pin_lc_cpl_data[0]),
+    .lc0_cred(pin_lc_cred[0]),
+    .lc0_pw_arrive(pin_lc_pw_arrive[0]),
+    .lc0_pw_rid(pin_lc_pw_rid[0]),
+    .lc0_pw_commit(pin_lc_pw_commit[0]),
+    .lc0_active(pin_lc_active[0]),
+    .lc0_phase(pin_lc_phase[0]),
+    .lc1_req_valid(pin_lc_req_valid[1]),
+    .lc1_req_ready(pin_lc_req_ready[1]),
+    .lc1_req_hdr(pin_lc_req_hdr[1]),
+    .lc1_cpl_valid(pin_lc_cpl_valid[1]),
+    .lc1_cpl_sop(pin_lc_cpl_sop[1]),
+    .lc1_cpl_eop(pin_lc_cpl_eop[1]),
+    .lc1_cpl_hdr(pin_lc_cpl_hdr[1]),
+    .lc1_cpl_data(pin_lc_cpl_data[1]),
+    .lc1_cred(pin_lc_cred[1]),
+    .lc1_pw_arrive(pin_lc_pw_arrive[1]),
+    .lc1_pw_rid(pin_lc_pw_rid[1]),
+    .lc1_pw_commit(pin_lc_pw_commit[1]),
+    .lc1_active(pin_lc_active[1]),
+    .lc1_phase(pin_lc_phase[1]),
+    .lc2_req_valid(pin_lc_req_valid[2]),
+    .lc2_req_ready(pin_lc_req_ready[2]),
+    .lc2_req_hdr(pin_lc_req_hdr[2]),
+    .lc2_cpl_valid(pin_lc_cpl_valid[2]),
+    .lc2_cpl_sop(pin_lc_cpl_sop[2]),
+    .lc2_cpl_eop(pin_lc_cpl_eop[2]),
+    .lc2_cpl_hdr(pin_lc_cpl_hdr[2]),
+    .lc2_cpl_data(pin_lc_cpl_data[2]),
+    .lc2_cred(pin_lc_cred[2]),
+    .lc2_pw_arrive(pin_lc_pw_arrive[2]),
+    .lc2_pw_rid(pin_lc_pw_rid[2]),
+    .lc2_pw_commit(pin_lc_pw_commit[2]),
+    .lc2_active(pin_lc_active[2]),
+    .lc2_phase(pin_lc_phase[2]),
+    .lc3_req_valid(pin_lc_req_valid[3]),
+    .lc3_req_ready(pin_lc_req_ready[3]),
+    .lc3_req_hdr(pin_lc_req_hdr[3]),
+    .lc3_cpl_valid(pin_lc_cpl_valid[3]),
+    .lc3_cpl_sop(pin_lc_cpl_sop[3]),
+    .lc3_cpl_eop(pin_lc_cpl_eop[3]),
+    .lc3_cpl_hdr(pin_lc_cpl_hdr[3]),
+    .lc3_cpl_data(pin_lc_cpl_data[3]),
+    .lc3_cred(pin_lc_cred[3]),
+    .lc3_pw_arrive(pin_lc_pw_arrive[3]),
+    .lc3_pw_rid(pin_lc_pw_rid[3]),
+    .lc3_pw_commit(pin_lc_pw_commit[3]),
+    .lc3_active(pin_lc_active[3]),
+    .lc3_phase(pin_lc_phase[3]),
+    .ring_in_valid(pin_ring_in_valid),
+    .ring_in_ready(pin_ring_in_ready),
+    .ring_in_data(pin_ring_in_data),
+    .ring_out_valid(pin_ring_out_valid),
+    .ring_out_ready(pin_ring_out_ready),
+    .ring_out_data(pin_ring_out_data)
   );
+
+  // Pin relay
+  // The block's registers may sit behind clock gates, clock-tree buffers or other clock logic and
+  // then fire some delta cycles after a rising edge. The models work at rising edges, so every
+  // input pin changes and every output pin is sampled at the falling edge of its clock instead.
+  initial begin
+    pin_div_sync = 0;
+    pin_rst_core_n = 0;
+    pin_rst_req_n = 0;
+    pin_rst_ring_n = 0;
+    pin_rst_lnk_n = '0;
+    pin_test_mode = 0;
+    pin_scan_en = 0;
+    pin_scan_in = '0;
+    pin_cmd_valid = 0;
+    pin_cmd_data = '0;
+    pin_ret_ready = 0;
+    for (int k = 0; k < 4; k++) begin
+      pin_lc_req_ready[k] = 0;
+      pin_lc_cpl_valid[k] = 0;
+      pin_lc_cpl_sop[k] = 0;
+      pin_lc_cpl_eop[k] = 0;
+      pin_lc_cpl_hdr[k] = '0;
+      pin_lc_cpl_data[k] = '0;
+      pin_lc_cred[k] = '0;
+      pin_lc_pw_arrive[k] = 0;
+      pin_lc_pw_rid[k] = '0;
+      pin_lc_pw_commit[k] = 0;
+    end
+    pin_ring_in_valid = 0;
+    pin_ring_in_data = '0;
+    pin_ring_out_ready = 0;
+  end
+
+  // Outputs are taken before the inputs move, all in one block
+  always @(negedge clk_core) begin
+    req_phase <= pin_req_phase;
+    cmd_ready <= pin_cmd_ready;
+    ret_valid <= pin_ret_valid;
+    ret_data <= pin_ret_data;
+    ret_stream <= pin_ret_stream;
+    ret_user <= pin_ret_user;
+    ret_first <= pin_ret_first;
+    ret_last <= pin_ret_last;
+    ret_start <= pin_ret_start;
+    ret_end <= pin_ret_end;
+    ret_error <= pin_ret_error;
+    for (int k = 0; k < 4; k++) begin
+      lc_req_valid[k] <= pin_lc_req_valid[k];
+      lc_req_hdr[k] <= pin_lc_req_hdr[k];
+      lc_active[k] <= pin_lc_active[k];
+      lc_phase[k] <= pin_lc_phase[k];
+    end
+
+    pin_div_sync <= div_sync;
+    pin_rst_core_n <= rst_core_n;
+    pin_rst_req_n <= rst_req_n;
+    pin_rst_lnk_n <= rst_lnk_n;
+    pin_test_mode <= test_mode;
+    pin_scan_en <= scan_en;
+    pin_scan_in <= scan_in;
+    pin_cmd_valid <= cmd_valid;
+    pin_cmd_data <= cmd_data;
+    pin_ret_ready <= ret_ready;
+    for (int k = 0; k < 4; k++) begin
+      pin_lc_req_ready[k] <= lc_req_ready[k];
+      pin_lc_cpl_valid[k] <= lc_cpl_valid[k];
+      pin_lc_cpl_sop[k] <= lc_cpl_sop[k];
+      pin_lc_cpl_eop[k] <= lc_cpl_eop[k];
+      pin_lc_cpl_hdr[k] <= lc_cpl_hdr[k];
+      pin_lc_cpl_data[k] <= lc_cpl_data[k];
+      pin_lc_cred[k] <= lc_cred[k];
+      pin_lc_pw_arrive[k] <= lc_pw_arrive[k];
+      pin_lc_pw_rid[k] <= lc_pw_rid[k];
+      pin_lc_pw_commit[k] <= lc_pw_commit[k];
+    end
+  end
+
+  always @(negedge clk_ring) begin
+    ring_in_ready <= pin_ring_in_ready;
+    ring_out_valid <= pin_ring_out_valid;
+    ring_out_data <= pin_ring_out_data;
+
+    pin_rst_ring_n <= rst_ring_n;
+    pin_ring_in_valid <= ring_in_valid;
+    pin_ring_in_data <= ring_in_data;
+    pin_ring_out_ready <= ring_out_ready;
+  end
 
   // Agents
   for (genvar k = 0; k < 4; k++) begin : g_link
@@ -281,8 +414,8 @@ module npb_tb;
   end
 
   always @(posedge clk_core) begin
-    lnk_count <= div_sync ? 1'b0 : lnk_count + 1'b1;
-    req_count <= div_sync ? 2'd0 : req_count + 2'd1;
+    lnk_count <= pin_div_sync ? 1'b0 : lnk_count + 1'b1;
+    req_count <= pin_div_sync ? 2'd0 : req_count + 2'd1;
   end
 
   assign lnk_edge = (lnk_count == 1'b1);
@@ -447,11 +580,12 @@ module npb_tb;
     ring_write(8'(16 * port) + REG_PORT_CTRL, port_ctrl[port]);
   endtask
 
-  function automatic logic [63:0] random_bar(int port);
+  // BAR_HI is zero in half of the windows and random in the rest, on every port
+  function automatic logic [63:0] random_bar();
     logic [63:0] bar;
     bar = rng.next();
     bar[11:0] = 12'd0;
-    if (port % 2 == 0) begin
+    if (rng.chance(50)) begin
       bar[63:32] = 32'd0;
     end
     return bar;
@@ -460,7 +594,7 @@ module npb_tb;
   // Every port enabled with the given allowance; quota 0 asks for a random weight
   task automatic configure_all(int allowance, int quota);
     for (int k = 0; k < 4; k++) begin
-      configure_port(k, 1, (quota == 0) ? rng.range(1, 255) : quota, allowance, random_bar(k),
+      configure_port(k, 1, (quota == 0) ? rng.range(1, 255) : quota, allowance, random_bar(),
                      16'(rng.next()), 16'(rng.next()));
     end
     ring_wait_idle();
@@ -479,6 +613,20 @@ module npb_tb;
       wait_active(k, 0);
     end
     configure_all(allowance, quota);
+  endtask
+
+  // One port enabled with the given allowance, the others off
+  task automatic use_single_port(int port, int allowance);
+    for (int k = 0; k < 4; k++) begin
+      set_port_enable(k, 0);
+    end
+    ring_wait_idle();
+    for (int k = 0; k < 4; k++) begin
+      wait_active(k, 0);
+    end
+    configure_port(port, 1, 128, allowance, random_bar(), 16'(rng.next()), 16'(rng.next()));
+    ring_wait_idle();
+    wait_active(port, 1);
   endtask
 
   // Commands
@@ -524,6 +672,14 @@ module npb_tb;
       offset[8:0] = 9'h0FC;
     end
     return make_command(offset, 4096, stream);
+  endfunction
+
+  function automatic command_t one_request_command(int stream);
+    logic [63:0] offset;
+    int room;
+    offset = random_offset();
+    room = 512 - int'(offset[8:0]);
+    return make_command(offset, rng.range(1, (room < 256) ? room : 256), stream);
   endfunction
 
   task automatic send(command_t command);
@@ -688,6 +844,43 @@ module npb_tb;
     note("free resources: every port took four 4 KB commands");
   endtask
 
+  // Credits held back: the enabled ports take exactly their allowances, so none was lost or made up
+  task automatic check_allowances();
+    int expected;
+    int baseline;
+    int taken;
+    int start;
+    wait_done(20000);
+    cycles(200);
+    expected = 0;
+    baseline = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (port_ctrl[k][0] && port_ctrl[k][15:8] != 8'd0) begin
+        expected += port_allowance(k);
+      end
+      profile[k].credit_hold = 1;
+      baseline += requests_taken[k];
+    end
+    for (int i = 0; i < expected + 8; i++) begin
+      send(one_request_command(i % 8));
+    end
+    start = cycle;
+    taken = 0;
+    while (cycle - start < 600 || (taken < expected && cycle - start < 3000)) begin
+      cycles(10);
+      taken = requests_taken[0] + requests_taken[1] + requests_taken[2] + requests_taken[3] - baseline;
+    end
+    if (taken != expected) begin
+      fail($sformatf("%0d requests taken with credits held, allowances add up to %0d", taken, expected));
+    end
+    for (int k = 0; k < 4; k++) begin
+      profile[k].credit_hold = 0;
+      credit_release_requests[k] = 256;
+    end
+    wait_done(20000);
+    note($sformatf("credits held: the ports took their full allowances, %0d requests", expected));
+  endtask
+
   // Steady-state rate over a window, with the command queue kept full
   task automatic measure_rate(int streams, int warm_up, int window, output real rate);
     int start;
@@ -761,7 +954,7 @@ module npb_tb;
   task automatic run_random();
     int allowances [5] = '{0, 4, 8, 16, 64};
     for (int k = 0; k < 4; k++) begin
-      configure_port(k, 1, rng.range(1, 255), allowances[rng.below(5)], random_bar(k), 16'(rng.next()),
+      configure_port(k, 1, rng.range(1, 255), allowances[rng.below(5)], random_bar(), 16'(rng.next()),
                      16'(rng.next()));
       profile[k].latency_min = rng.range(4, 60);
       profile[k].latency_max = profile[k].latency_min + rng.range(0, 200);
@@ -870,10 +1063,64 @@ module npb_tb;
       profile[k].commit_percent = 30;
     end
     wait_done(40000);
+
+    // Stamp at the last completion, with a posted write arriving between the two parts
+    repeat (2) begin
+      check_stamp(0, 0, 0, 1);
+      check_stamp(1, 0, 0, 0);
+      check_stamp(0, 1, 0, 0);
+      check_stamp(0, 1, 1, 1);
+    end
+  endtask
+
+  // A 256-byte read in two completions; the commit comes 50 clk_lnk cycles after the last one
+  task automatic check_stamp(bit ro, bit ido, bit device_write, bit waits);
+    command_t command;
+    command_record record;
+    int start;
+    for (int k = 0; k < 4; k++) begin
+      profile[k].arrive_percent = 0;
+      profile[k].commit_hold = 0;
+      profile[k].commit_percent = 100;
+    end
+    wait_posted_drained();
+    for (int k = 0; k < 4; k++) begin
+      profile[k].commit_hold = 1;
+      profile[k].device_write_percent = device_write ? 100 : 0;
+    end
+    command = make_command(random_offset() & ~64'h1FF, 256, 5);
+    command.ro = ro;
+    command.ido = ido;
+    error_plan[command.offset] = PLAN_STAMP;
+    send(command);
+    wait_sent();
+    record = newest_command(5);
+    start = cycle;
+    while (!record.request_done[0]) begin
+      @(posedge clk_core);
+      if (cycle - start > 3000) begin
+        fail("stamp check: the read was not completed");
+      end
+    end
+    cycles(100);
+    if (waits && record.return_cycle >= 0) begin
+      fail($sformatf("ro=%0d ido=%0d read returned before the posted write between its completions was committed",
+                     ro, ido));
+    end
+    if (!waits && record.return_cycle < 0) begin
+      fail($sformatf("ro=%0d ido=%0d read held behind a posted write of requester %s", ro, ido,
+                     device_write ? "DEV_ID" : "other than DEV_ID"));
+    end
+    for (int k = 0; k < 4; k++) begin
+      profile[k].commit_hold = 0;
+    end
+    wait_done(5000);
+    error_plan.delete(command.offset);
   endtask
 
   task automatic run_credits();
     command_record record;
+    logic [63:0] base;
     int latency;
     int worst;
     int start;
@@ -899,7 +1146,7 @@ module npb_tb;
     for (int k = 0; k < 4; k++) begin
       wait_active(k, 0);
     end
-    configure_port(0, 1, 128, 2, random_bar(0), 16'(rng.next()), 16'(rng.next()));
+    configure_port(0, 1, 128, 2, random_bar(), 16'(rng.next()), 16'(rng.next()));
     ring_wait_idle();
     wait_active(0, 1);
     cycles(100);
@@ -942,6 +1189,40 @@ module npb_tb;
     credit_release_requests[0] = 64;
     cycles(100);
 
+    // Credit debt at allowance 1: a two-request command and a one-request command back to back
+    use_single_port(0, 1);
+    profile[0].credit_delay_min = 40;
+    profile[0].credit_delay_max = 40;
+    repeat (4) begin
+      base = random_offset() & ~64'hFFF;
+      send(make_command(base, 1024, 1));
+      send(make_command(base + 64'h400, 512, 1));
+      wait_done(5000);
+    end
+
+    // Credits back 0 to 10 clk_lnk cycles after each request, so they meet every steering phase
+    for (int allowance = 1; allowance <= 2; allowance++) begin
+      if (allowance > 1) begin
+        use_single_port(0, allowance);
+      end
+      profile[0].credit_delay_min = 0;
+      profile[0].credit_delay_max = 20;
+      repeat (200) begin
+        send(one_request_command(rng.below(4)));
+      end
+      wait_done(20000);
+      check_allowances();
+    end
+
+    // Credit debt at allowance 4 with nine-request commands
+    use_single_port(0, 4);
+    profile[0].credit_delay_min = 40;
+    profile[0].credit_delay_max = 40;
+    repeat (3) begin
+      send(unaligned_command(2));
+    end
+    wait_done(10000);
+
     // Allowance 4: nine-request commands must not count a credit twice
     reconfigure_all(4, 0);
     for (int k = 0; k < 4; k++) begin
@@ -954,6 +1235,19 @@ module npb_tb;
     wait_done(40000);
   endtask
 
+  // Short commands on one port, enough to go round every tag
+  task automatic cycle_tags(int port, int count);
+    int requests;
+    requests = requests_taken[port];
+    repeat (count) begin
+      send(make_command(random_offset(), rng.range(1, 32), rng.below(8)));
+    end
+    wait_done(40000);
+    if (requests_taken[port] - requests < count) begin
+      fail($sformatf("%0d of %0d requests on port %0d", requests_taken[port] - requests, count, port));
+    end
+  endtask
+
   task automatic run_errors();
     command_t command;
     command_t next;
@@ -961,7 +1255,7 @@ module npb_tb;
     int drops;
     int errors;
     for (int k = 0; k < 4; k++) begin
-      configure_port(k, k == 0, 128, 0, random_bar(k), 16'(rng.next()), 16'(rng.next()));
+      configure_port(k, k == 0, 128, 0, random_bar(), 16'(rng.next()), 16'(rng.next()));
     end
     ring_wait_idle();
     wait_active(0, 1);
@@ -1014,18 +1308,48 @@ module npb_tb;
     errors += 1;
     check_counts(0, drops, errors);
 
-    // Enough requests to cycle through every tag: withheld tags must stay unused
-    repeat (80) begin
-      send(make_command(random_offset() & ~64'h1FF, 2048, rng.below(8)));
+    // Second half of a 256-byte request first with Byte Count 128, the first half late with 256,
+    // while other commands on the port take data
+    command = make_command(random_offset() & ~64'hFFF, 256, 5);
+    error_plan[command.offset] = PLAN_SECOND_FIRST;
+    send(command);
+    repeat (6) begin
+      send(make_command(random_offset() & ~64'h1FF, 512, 6));
     end
-    wait_done(40000);
+    wait_done(10000);
+    cycles(400);
+    errors += 1;
+    drops += 1;
+    check_counts(0, drops, errors);
+
+    // Over 300 requests: withheld tags stay unused until a link reset, and may be used after it
+    cycle_tags(0, 300);
+    link_reset(0, 20);
+    wait_active(0, 0);
+    wait_active(0, 1);
+    cycle_tags(0, 260);
+    check_counts(0, drops, errors);
+    note($sformatf("%0d tags withheld before the link reset were used after it", withheld_reused[0]));
+
+    // Completion timeout before any data, then the whole completion late, on another port
+    use_single_port(2, 0);
+    command = make_command(random_offset() & ~64'hFFF, 256, 5);
+    error_plan[command.offset] = PLAN_LATE_FULL;
+    send(command);
+    repeat (6) begin
+      send(make_command(random_offset() & ~64'h1FF, 512, 6));
+    end
+    wait_done(10000);
+    cycles(400);
+    check_counts(2, 1, 1);
+    cycle_tags(2, 300);
 
     // Normal traffic on every port
-    for (int k = 1; k < 4; k++) begin
+    for (int k = 0; k < 4; k++) begin
       set_port_enable(k, 1);
     end
     ring_wait_idle();
-    for (int k = 1; k < 4; k++) begin
+    for (int k = 0; k < 4; k++) begin
       wait_active(k, 1);
     end
     send_random(60, 4096, 16, 20);
@@ -1037,7 +1361,7 @@ module npb_tb;
     logic [63:0] offset;
     int length;
     for (int k = 0; k < 4; k++) begin
-      configure_port(k, k == 0, 128, 0, random_bar(k), 16'(rng.next()), 16'(rng.next()));
+      configure_port(k, k == 0, 128, 0, random_bar(), 16'(rng.next()), 16'(rng.next()));
     end
     ring_wait_idle();
     wait_active(0, 1);
@@ -1148,7 +1472,132 @@ module npb_tb;
     wait_active(1, 1);
     send_random(40, 4096, 16, 10);
     wait_done(40000);
+
+    // Link resets of one and two clk_lnk cycles at each clk_core phase, with commands being steered
+    for (int length = 2; length <= 4; length += 2) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        send_random(12, 1024, 16, 10);
+        cycles(rng.range(10, 40));
+        do begin
+          @(negedge clk_core);
+        end while (req_count != 2'(phase));
+        link_reset(2, length);
+        wait_active(2, 0);
+        wait_active(2, 1);
+      end
+    end
+    wait_done(40000);
+    check_allowances();
+
+    for (int k = 0; k < 4; k++) begin
+      reset_with_slots_held(k);
+      reset_with_write_pending(k);
+    end
+    reconfigure_all(16, 0);
+    set_profiles(40, 120, SPLIT_RANDOM, 90);
     check_free_resources();
+  endtask
+
+  // Link reset while four 4 KB commands hold every slot of the port and the return stream is stopped
+  task automatic reset_with_slots_held(int port);
+    command_record cancelled[$];
+    int done;
+    int start;
+    int taken;
+    use_single_port(port, 0);
+    profile[port].latency_min = 40;
+    profile[port].latency_max = 900;
+    profile[port].arrive_percent = 5;
+    profile[port].commit_percent = 20;
+    ret_ready_percent = 0;
+    repeat (4) begin
+      send(aligned_command(9));
+    end
+    wait_sent();
+    foreach (stream_queue[9][i]) begin
+      cancelled.push_back(stream_queue[9][i]);
+    end
+
+    // Some requests complete, the rest are cut off
+    start = cycle;
+    do begin
+      cycles(4);
+      done = 0;
+      foreach (cancelled[i]) begin
+        for (int r = 0; r < 8; r++) begin
+          done += cancelled[i].request_done[r];
+        end
+      end
+      if (cycle - start > 5000) begin
+        fail("slots held: requests not completed");
+      end
+    end while (done < 12);
+    link_reset(port, 20);
+    repeat (2) begin
+      send(aligned_command(9));
+    end
+    wait_active(port, 0);
+    wait_active(port, 1);
+    repeat (2) begin
+      send(aligned_command(9));
+    end
+
+    // Nothing comes back at once: no request until the first cancelled command has left
+    taken = requests_taken[port];
+    cycles(400);
+    if (requests_taken[port] != taken) begin
+      fail($sformatf("port %0d sent a request while cancelled commands held every slot", port));
+    end
+    ret_ready_percent = 70;
+    start = cycle;
+    while (requests_taken[port] == taken) begin
+      @(posedge clk_core);
+      if (cycle - start > 5000) begin
+        fail($sformatf("port %0d sent no request after its slots were returned", port));
+      end
+    end
+    if (cancelled[0].return_cycle < 0) begin
+      fail($sformatf("port %0d sent a request before the cancelled commands' slots were returned", port));
+    end
+    wait_done(20000);
+    note($sformatf("slots held over a link reset: %0d of 32 requests had completed", done));
+  endtask
+
+  // Link reset while a complete request waits for an uncommitted posted write
+  task automatic reset_with_write_pending(int port);
+    command_t command;
+    command_record record;
+    int start;
+    profile[port].arrive_percent = 0;
+    profile[port].commit_hold = 0;
+    profile[port].commit_percent = 100;
+    wait_posted_drained();
+    profile[port].commit_hold = 1;
+    posted_requests[port] = 1;
+    while (posted_pending[port] == 0) begin
+      @(posedge clk_core);
+    end
+    command = make_command(random_offset() & ~64'h1FF, 256, 10);
+    send(command);
+    wait_sent();
+    record = newest_command(10);
+    start = cycle;
+    while (!record.request_done[0]) begin
+      @(posedge clk_core);
+      if (cycle - start > 3000) begin
+        fail("write pending: the read was not completed");
+      end
+    end
+    cycles(60);
+    link_reset(port, 20);
+    profile[port].commit_hold = 0;
+    repeat (3) begin
+      send(make_command(random_offset() & ~64'h1FF, 512, 10));
+    end
+    wait_done(20000);
+    if (!record.request_error[0]) begin
+      fail("write pending: the read was ready before the link reset");
+    end
   endtask
 
   task automatic run_reset_ring();
@@ -1233,8 +1682,8 @@ module npb_tb;
     ring_wait_idle();
 
     // Quota 0, disabled, BAR below and above 4 GB
-    configure_port(0, 1, 0, 0, random_bar(0), 16'h0100, 16'h0101);
-    configure_port(1, 0, 100, 0, random_bar(1), 16'h0200, 16'h0201);
+    configure_port(0, 1, 0, 0, random_bar(), 16'h0100, 16'h0101);
+    configure_port(1, 0, 100, 0, random_bar(), 16'h0200, 16'h0201);
     configure_port(2, 1, 100, 0, 64'h0000_0000_4000_0000, 16'h0300, 16'h0301);
     configure_port(3, 1, 100, 8, 64'h0000_0080_0000_0000, 16'h0400, 16'h0401);
     ring_write(8'h10 + REG_BAR_LO, 32'hABCD_EFFF);
@@ -1268,8 +1717,8 @@ module npb_tb;
     wait_active(2, 0);
     no_requests[0] = 0;
     no_requests[1] = 0;
-    configure_port(0, 1, 50, 0, random_bar(0), 16'h0100, 16'h0101);
-    configure_port(1, 1, 50, 0, random_bar(1), 16'h0200, 16'h0201);
+    configure_port(0, 1, 50, 0, random_bar(), 16'h0100, 16'h0101);
+    configure_port(1, 1, 50, 0, random_bar(), 16'h0200, 16'h0201);
     configure_port(2, 1, 100, 0, 64'h0000_0000_C000_0000, 16'h0300, 16'h0301);
     ring_wait_idle();
     for (int k = 0; k < 4; k++) begin
@@ -1285,14 +1734,14 @@ module npb_tb;
     // div_sync on the aligned phase in mid-traffic changes nothing
     send_random(30, 2048, 8, 10);
     cycles(300);
-    // Counters are read at the falling edge, so the pulse is sampled at the
-    // next rising edge with no race against their update.
+    // Counters are read at the falling edge, one cycle ahead of the pulse
     do begin
       @(negedge clk_core);
-    end while (!(lnk_count == 1'b1 && req_count == 2'd3));
-    div_sync = 1;
-    @(negedge clk_core);
-    div_sync = 0;
+    end while (!(lnk_count == 1'b0 && req_count == 2'd2));
+    @(posedge clk_core);
+    div_sync <= 1;
+    @(posedge clk_core);
+    div_sync <= 0;
     note("div_sync on the aligned phase");
     wait_done(40000);
 
@@ -1304,10 +1753,11 @@ module npb_tb;
     cycles(50);
     do begin
       @(negedge clk_core);
-    end while (!(lnk_count == 1'b1 && req_count == 2'd1));
-    div_sync = 1;
-    @(negedge clk_core);
-    div_sync = 0;
+    end while (!(lnk_count == 1'b0 && req_count == 2'd0));
+    @(posedge clk_core);
+    div_sync <= 1;
+    @(posedge clk_core);
+    div_sync <= 0;
     note("div_sync on a misaligned phase");
     cycles(50);
     send_random(30, 2048, 8, 10);

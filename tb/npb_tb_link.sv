@@ -37,6 +37,7 @@ module npb_tb_link #(
   bit active_state;
   link_request outstanding[256];
   bit withheld[256];
+  bit withheld_before_reset[256];
   int tag_free_cycle[256];
   link_request pending[$];
   link_request sending;
@@ -58,6 +59,7 @@ module npb_tb_link #(
   bit hold_pending;
   logic [127:0] held_header;
   bit previous_lnk_edge;
+  int low_cycles;
 
   // First-cycle stimulus after lcK_active rises
   int idle_completions;
@@ -70,6 +72,10 @@ module npb_tb_link #(
     idle_completions = 0;
     extra_posted = 0;
     previous_lnk_edge = 0;
+    low_cycles = 0;
+    for (int t = 0; t < 256; t++) begin
+      withheld_before_reset[t] = 0;
+    end
     drop_state();
     req_ready = 0;
     cpl_valid = 0;
@@ -109,22 +115,35 @@ module npb_tb_link #(
     held_header = '0;
   endfunction
 
-  // lcK_active fell: the port's requests end, and those completed just before may have been lost
+  // lcK_active fell: the port's requests end, and those completed just before may have been lost.
+  // A complete request whose posted writes are not committed is not ready and ends in error too.
   function automatic void link_down();
     foreach (claimed[i]) begin
       command_record record;
       record = claimed[i];
       for (int r = 0; r < request_count(record.command); r++) begin
+        int stamp;
+        stamp = record.request_stamp[r];
         if (!record.request_done[r]) begin
           record.request_done[r] = 1;
           record.request_error[r] = 1;
           record.request_done_cycle[r] = cycle;
         end else if (!record.request_error[r] && record.request_done_cycle[r] >= cycle - RESET_WINDOW) begin
           record.request_error_optional[r] = 1;
+        end else if (!record.request_error[r] && record.request_epoch[r] == link_epoch[PORT] && stamp > 0) begin
+          if (stamp > commits) begin
+            record.request_error[r] = 1;
+          end else if (commit_cycle[PORT][stamp - 1] >= cycle - RESET_WINDOW) begin
+            record.request_error_optional[r] = 1;
+          end
         end
       end
     end
+    for (int t = 0; t < 256; t++) begin
+      withheld_before_reset[t] |= withheld[t];
+    end
     drop_state();
+    posted_requests[PORT] = 0;
     posted_pending[PORT] = 0;
     commit_cycle[PORT].delete();
     link_epoch[PORT]++;
@@ -230,6 +249,55 @@ module npb_tb_link #(
         request.plans.push_back(timeout);
         request.plans.push_back(late);
       end
+      PLAN_SECOND_FIRST: begin
+        // The second 128-byte part first, with its own Byte Count; the skipped part comes late
+        completion_plan second;
+        completion_plan late;
+        logic [63:0] middle;
+        middle = ((request.first >> 7) + 64'd1) << 7;
+        second = new(middle, request.last, int'(request.last - middle) + 1);
+        second.closes = 1;
+        second.error = 1;
+        second.withhold = 1;
+        late = new(request.first, middle - 64'd1, int'(request.last - request.first) + 1);
+        late.stale = 1;
+        late.delay = rng.range(20, 200);
+        request.plans.delete();
+        request.plans.push_back(second);
+        request.plans.push_back(late);
+      end
+      PLAN_LATE_FULL: begin
+        // Completion timeout before any data, then the whole completion late
+        completion_plan timeout;
+        completion_plan late;
+        timeout = new(request.first, request.last, int'(request.last - request.first) + 1);
+        timeout.status = STATUS_CA;
+        timeout.has_data = 0;
+        timeout.closes = 1;
+        timeout.error = 1;
+        timeout.withhold = 1;
+        late = new(request.first, request.last, int'(request.last - request.first) + 1);
+        late.stale = 1;
+        late.delay = rng.range(20, 200);
+        request.plans.delete();
+        request.plans.push_back(timeout);
+        request.plans.push_back(late);
+      end
+      PLAN_STAMP: begin
+        // Two parts split at 128 bytes, with a posted write arriving between them
+        completion_plan head;
+        completion_plan tail;
+        logic [63:0] middle;
+        middle = ((request.first >> 7) + 64'd1) << 7;
+        head = new(request.first, middle - 64'd1, int'(request.last - request.first) + 1);
+        head.arrival_after = 1;
+        tail = new(middle, request.last, int'(request.last - middle) + 1);
+        tail.closes = 1;
+        tail.delay = 12;
+        request.plans.delete();
+        request.plans.push_back(head);
+        request.plans.push_back(tail);
+      end
       PLAN_OVERLONG: begin
         request.plans[count - 1].extra_dwords = 8;
         request.plans[count - 1].delay = 200;
@@ -271,6 +339,10 @@ module npb_tb_link #(
     end
     if (cycle < tag_free_cycle[tag]) begin
       fail($sformatf("port %0d reused tag %0d before its last completion reached the block", PORT, tag));
+    end
+    if (withheld_before_reset[tag]) begin
+      withheld_before_reset[tag] = 0;
+      withheld_reused[PORT]++;
     end
 
     if (current_command != null) begin
@@ -366,6 +438,7 @@ module npb_tb_link #(
   function automatic void drive_posted();
     bit arrive;
     bit commit;
+    bit directed;
     logic [15:0] rid;
     int arrived_before;
     link_profile settings;
@@ -374,7 +447,11 @@ module npb_tb_link #(
     arrive = 0;
     commit = 0;
     rid = 16'(rng.next());
-    if (extra_posted || (arrivals - commits < 127 && rng.chance(settings.arrive_percent))) begin
+    directed = !extra_posted && posted_requests[PORT] > 0;
+    if (directed) begin
+      posted_requests[PORT]--;
+    end
+    if (extra_posted || directed || (arrivals - commits < 127 && rng.chance(settings.arrive_percent))) begin
       arrive = 1;
       if (rng.chance(settings.device_write_percent)) begin
         rid = device_id[PORT];
@@ -433,6 +510,9 @@ module npb_tb_link #(
   function automatic void completion_ended(link_request request, completion_plan completion);
     if (request == null) begin
       return;
+    end
+    if (completion.arrival_after) begin
+      posted_requests[PORT]++;
     end
     if (completion.closes) begin
       outstanding[request.tag] = null;
@@ -584,6 +664,20 @@ module npb_tb_link #(
       held_header = req_hdr;
     end
   endfunction
+
+  // lcK_active low for at least three clk_lnk cycles, however short the reset
+  always @(posedge clk_core) begin
+    if (checking && lnk_edge) begin
+      if (!active) begin
+        low_cycles++;
+      end else begin
+        if (low_cycles > 0 && low_cycles < 3) begin
+          fail($sformatf("lc%0d_active was low for %0d clk_lnk cycles", PORT, low_cycles));
+        end
+        low_cycles = 0;
+      end
+    end
+  end
 
   always @(posedge clk_core) begin
     if (rng == null) begin
