@@ -440,12 +440,16 @@ How the block treats completions
 A completion is for an outstanding request when its tag is outstanding on the
 port. Its request is then checked:
 
-- The completion's first byte must be the request's next byte, which is
-  ``request start + request bytes - Byte Count``. Its Lower Address must equal
-  bits 6:0 of that address, and Byte Count must be from 1 to the request's
-  bytes. Otherwise it is a byte count mismatch.
+- For every outstanding tag the block keeps where the request's next
+  completion must start. That is the request's first byte until a completion
+  has been taken, and then the byte after the payload taken so far. A
+  completion is a byte count mismatch unless its Byte Count equals the bytes
+  the request still owes (the request's bytes minus the payload bytes already
+  taken) and its Lower Address equals bits 6:0 of the next byte's address.
 - The completion is the last of its request when Status is SC and
-  ``Byte Count <= 4 * Length - LowerAddress[1:0]``.
+  ``Byte Count <= 4 * Length - LowerAddress[1:0]``. A completion with Status SC
+  that is not the last must end on a 64-byte boundary, or it is a byte count
+  mismatch too.
 - Payload beyond the request's last byte is dropped, and counted in
   ``ERR_COUNT``.
 
@@ -456,6 +460,12 @@ CA (which may be a timeout, after which a late completion can still come) or a
 byte count mismatch the tag is withheld until the port's next link reset. A
 completion whose tag is not outstanding is dropped and counted in
 ``DROP_COUNT``.
+
+For example, take a 256-byte request at offset 0x000 of a 512-byte block. If
+its second 128-byte part comes first (Byte Count 128, Lower Address 0x00), that
+is a byte count mismatch, because the request still owes 256 bytes. The
+request ends in error and its tag is withheld, so the first part (Byte Count
+256) is dropped when it comes later.
 
 Ordering against posted writes
 """"""""""""""""""""""""""""""

@@ -1,9 +1,10 @@
 // The completion receiver checks each completion against its request and ends
 // requests. The sop beat starts a tag table lookup, and header and payload wait four
 // clk_lnk cycles in a delay line for the entry with the request's bounds and slots.
-// The tag, byte count and Lower Address checks are made at the sop beat and kept for
-// the later beats, each of which writes up to two 32-byte words. The eop beat of a
-// request's last completion, or of one that fails, ends the request.
+// The tag, byte count and Lower Address checks are made at the sop beat against where
+// the tag pool says the request's next completion starts, and kept for the later beats,
+// each of which writes up to two 32-byte words. The eop beat of a request's last
+// completion, or of one that fails, ends the request.
 module npb_cpl_rx (
   input  logic        clk_core,
   input  logic        clk_lnk,
@@ -34,6 +35,9 @@ module npb_cpl_rx (
   // tag pool
   output logic [7:0]  lookup_tag,
   input  logic        lookup_outstanding,
+  input  logic [2:0]  lookup_next_block,
+  output logic        advance,
+  output logic [2:0]  advance_block,
   output logic        retire,
   output logic [7:0]  retire_tag,
   output logic        retire_free,
@@ -69,6 +73,8 @@ module npb_cpl_rx (
     logic       status_ok;
     logic       status_ca;
     logic       last;
+    logic       aligned;
+    logic [2:0] blocks;
     logic       excess;
     logic       flush;
     logic       has_data;
@@ -80,12 +86,14 @@ module npb_cpl_rx (
   logic [12:0] payload_bytes;
   logic [12:0] byte_count;
   logic [2:0]  final_lane;
+  logic [6:0]  span_dw;
   beat_t       decoded;
 
   assign length_dw = !cpl_has_data ? 11'd0 : (cpl_length == 10'd0) ? 11'd1024 : {1'b0, cpl_length};
   assign payload_bytes = {length_dw, 2'b00} - 13'(cpl_lower_address[1:0]);
   assign byte_count = (cpl_byte_count == 12'd0) ? 13'd4096 : {1'b0, cpl_byte_count};
   assign final_lane = 3'(length_dw - 11'd1);
+  assign span_dw = 7'(length_dw) + 7'(cpl_lower_address[5:2]);
 
   always_comb begin
     decoded.valid = cpl_valid;
@@ -98,6 +106,8 @@ module npb_cpl_rx (
     decoded.status_ok = (cpl_status == 3'b000);
     decoded.status_ca = (cpl_status == 3'b100);
     decoded.last = (cpl_status == 3'b000) & (byte_count <= payload_bytes);
+    decoded.aligned = (span_dw[3:0] == 4'd0);
+    decoded.blocks = span_dw[6:4];
     decoded.excess = cpl_has_data & (payload_bytes >= byte_count + 13'd4);
     decoded.flush = cpl_has_data & ({1'b0, final_lane} + {1'b0, cpl_lower_address[4:2]} >= 4'd8);
     decoded.has_data = cpl_has_data;
@@ -185,9 +195,12 @@ module npb_cpl_rx (
   assign entry_count_m1 = entry[35:34];
   assign entry_last_word = entry[39:36];
 
-  // Checks at the sop beat
+  // Checks at the sop beat. Before any completion of the request is taken, the one that
+  // starts at the request's first byte is the one that owes all of its bytes.
   logic [8:0] first_byte;
   logic       fits;
+  logic       resumes;
+  logic       in_order;
   logic       mismatch;
   logic       outstanding;
 
@@ -195,7 +208,10 @@ module npb_cpl_rx (
   assign outstanding = lookup_outstanding;
   assign fits = ~beat.byte_count_large & (beat.byte_count <= entry_bytes);
   assign first_byte = 9'(entry_end - beat.byte_count);
-  assign mismatch = ~fits | (first_byte[6:0] != beat.lower_address);
+  assign resumes = (lookup_next_block != 3'd0);
+  assign in_order = resumes ? (first_byte == {lookup_next_block, 6'd0}) : (beat.byte_count == entry_bytes);
+  assign mismatch = ~fits | ~in_order | (first_byte[6:0] != beat.lower_address)
+                  | (beat.status_ok & ~beat.last & ~beat.aligned);
 
   typedef struct packed {
     logic       accept;
@@ -236,6 +252,10 @@ module npb_cpl_rx (
   end
 
   assign current = beat.sop ? fresh : held;
+
+  // Next start of a request that continues
+  assign advance = beat.valid & beat.sop & fresh.accept & ~beat.last;
+  assign advance_block = first_byte[8:6] + beat.blocks;
 
   always_ff @(posedge clk_lnk) begin
     if (beat.valid) begin

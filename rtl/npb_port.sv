@@ -314,6 +314,9 @@ module npb_port #(
 
   logic [7:0] lookup_tag;
   logic       lookup_outstanding;
+  logic [2:0] lookup_next_block;
+  logic       advance;
+  logic [2:0] advance_block;
   logic       retire;
   logic [7:0] retire_tag;
   logic       retire_free;
@@ -328,7 +331,10 @@ module npb_port #(
     .lookup_outstanding (lookup_outstanding),
     .retire             (retire),
     .retire_tag         (retire_tag),
-    .retire_free        (retire_free)
+    .retire_free        (retire_free),
+    .lookup_next_block  (lookup_next_block),
+    .advance            (advance),
+    .advance_block      (advance_block)
   );
 
   npb_hdr_build u_hdr_build (
@@ -420,6 +426,9 @@ module npb_port #(
     .stamp              (stamp),
     .lookup_tag         (lookup_tag),
     .lookup_outstanding (lookup_outstanding),
+    .lookup_next_block  (lookup_next_block),
+    .advance            (advance),
+    .advance_block      (advance_block),
     .retire             (retire),
     .retire_tag         (retire_tag),
     .retire_free        (retire_free),

@@ -1,7 +1,8 @@
 // The tag pool keeps a free map for allocation and an outstanding map for completions.
 // A tag is free, outstanding, or withheld (neither) after its request ended with CA or
 // a byte count mismatch, because a late completion may still come for it. Only the link
-// reset clears withheld tags. The splitter takes the lowest free tag.
+// reset clears withheld tags. The splitter takes the lowest free tag, and for every
+// outstanding tag the pool also keeps the 64-byte block where the next completion starts.
 module npb_tag_pool (
   input  logic       clk_lnk,
   input  logic       link_reset,
@@ -12,7 +13,10 @@ module npb_tag_pool (
   output logic       lookup_outstanding,
   input  logic       retire,
   input  logic [7:0] retire_tag,
-  input  logic       retire_free
+  input  logic       retire_free,
+  output logic [2:0] lookup_next_block,
+  input  logic       advance,
+  input  logic [2:0] advance_block
 );
 
   logic [255:0] free;
@@ -63,11 +67,33 @@ module npb_tag_pool (
 
   assign lookup_outstanding = outstanding[lookup_tag];
 
-  // Only a free tag is taken, and only an outstanding one retired
+  // Next completion start, in 64-byte blocks of the request's 512-byte block. Zero stands
+  // for the request's first byte, because a completion taken before the last one ends on
+  // a 64-byte boundary above that byte. An entry is cleared when its tag is allocated,
+  // before any completion can be taken for it, so it needs no reset.
+  logic [255:0][2:0] next_block;
+  logic [255:0]      advance_select;
+
+  assign advance_select = advance ? (256'd1 << lookup_tag) : '0;
+
+  always_ff @(posedge clk_lnk) begin
+    for (int t = 0; t < 256; t++) begin
+      if (alloc_select[t]) begin
+        next_block[t] <= 3'd0;
+      end else if (advance_select[t]) begin
+        next_block[t] <= advance_block;
+      end
+    end
+  end
+
+  assign lookup_next_block = next_block[lookup_tag];
+
+  // Only a free tag is taken, and only an outstanding one retired or advanced
   always @(posedge clk_lnk) begin
     if (!link_reset) begin
       assert (!alloc || alloc_ready);
       assert (!retire || outstanding[retire_tag]);
+      assert (!advance || outstanding[lookup_tag]);
     end
   end
 
