@@ -1,0 +1,46 @@
+# npb_top, scan shift (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# clk_core at 10 ns
+# Every register shifts on clk_core: the divide-by-4 and divide-by-2 gates pass every pulse while
+# scan_en is high, and test_mode puts clk_core on the ring registers' clock mux.
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# Shift
+# test_mode and scan_en stay high for the whole mode.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Derates
+# The SRAMs have only a typical view, so their delays take 10% instead of 5%.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set srams [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late -cell_delay 1.10 $srams
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Ports on clk_core, 2 ns outside
+set core_clock [at_mean_arrival clk_core]
+set resets [get_ports {rst_core_n rst_req_n rst_ring_n rst_lnk_n*}]
+set inputs [get_ports -filter "direction == input" {div_sync scan_in* cmd_* ret_* lc*_* ring_*}]
+set outputs [all_outputs]
+set_input_delay {*}$core_clock -max 2000 $inputs
+set_input_delay {*}$core_clock -min 0 $inputs
+set_output_delay {*}$core_clock -max 2000 $outputs
+set_output_delay {*}$core_clock -min 0 $outputs
+
+# Raw resets
+# Each reset pin feeds only reset synchronizers, so it is bounded instead of being timed to an
+# edge. The zero input delay only gives the path a start that the timer counts as constrained.
+set_input_delay -clock clk_core 0 $resets
+set_max_delay 10000 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets

@@ -1,0 +1,58 @@
+# Top npb_top with four hardened npb_port partitions and twelve SRAMs
+
+export DESIGN_NAME = npb_top
+export DESIGN_NICKNAME = npb_top
+
+include $(PROJECT_ROOT)/flow/common.mk
+
+# Partition views from its own run
+PARTITION_DIR ?= $(PROJECT_ROOT)/build/npb_port/abstract
+export PARTITION_SLOW_LIB = $(PARTITION_DIR)/npb_port_slow.lib
+export PARTITION_FAST_LIB = $(PARTITION_DIR)/npb_port_fast.lib
+
+# Synthesis; npb_port stays a black box
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/npb_pkg.sv $(filter-out %/npb_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SYNTH_BLACKBOXES = npb_port
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_blackbox.tcl
+export SDC_FILE = $(PROJECT_ROOT)/constraints/npb_top.func.sdc
+export MACRO_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LIBS = $(MACRO_LIB_FILES)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PARTITION_DIR)/npb_port.lef
+
+# Floorplan: a 3:2 die at 52%, macros counted
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.667
+export CORE_MARGIN = 1.08
+
+# Macros: partitions along the south edge, the SRAM band above them. BAND_GAP is the least gap
+# between the two rows; snapping to the 2.16 um grid adds up to one step.
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export PARTITION_CHANNEL = 8
+export PARTITION_SOUTH_STRIP = 5.4
+export BAND_GAP = 8
+export CBUF_CHANNEL = 11
+export MACRO_GAP = 12
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# Pins; each lcK_ group lies under u_portK
+export PINS_NORTH = cmd_* ret_*
+export PINS_SOUTH = lc0_* lc1_* lc2_* lc3_*
+export PINS_WEST = scan_in* scan_out* test_mode scan_en rst_lnk_n* rst_core_n rst_req_n clk_core div_sync req_phase clk_ring rst_ring_n ring_*
+export PINS_EAST =
+export PIN_LAYERS_VERTICAL = M5
+export PIN_LAYERS_HORIZONTAL = M4 M6
+
+# Power grid to M9, macro grids joining partitions and SRAMs
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+
+# Routing
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Final report: M8 and M9 need a resistance
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl

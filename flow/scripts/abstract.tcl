@@ -1,0 +1,60 @@
+# Partition views for the top: a timing model for one corner, and the LEF
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+
+# One corner a session, or the fast view would take the slow clock-to-output
+set corner $::env(VIEW_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
+set ::partition_view 1
+read_sdc $::env(SDC_FILE)
+
+# A timing model can only refer to its clock pin, so clk_lnk is dropped here and clk_core reaches
+# the link registers through the divide-by-2 gate. The top times the link pins against clk_core
+# over two cycles.
+delete_generated_clock [get_clocks clk_lnk]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set views $::env(RESULTS_DIR)/abstract
+file mkdir $views
+set view $views/npb_port_$corner.lib
+write_timing_model -library_name npb_port_$corner -cell_name npb_port $view
+
+# Outputs tied inside the partition (header bits that are always zero, scan outputs until the
+# chains are stitched) have no arc in the model, so the top would see unconstrained endpoints.
+# Their pins take the tie cell's function instead, which the top's timer reads as a constant.
+set block [ord::get_db_block]
+set file [open $view]
+set text [read $file]
+close $file
+set tied 0
+foreach bterm [$block getBTerms] {
+  set driver [[$bterm getNet] getFirstOutput]
+  if {[$bterm getIoType] ne "OUTPUT" || $driver eq "NULL"} {
+    continue
+  }
+  if {[regexp {^TIE(HI|LO)} [[[$driver getInst] getMaster] getName] -> kind]} {
+    set pin "pin(\"[$bterm getName]\") \{\n      direction : output;"
+    set function [expr {$kind eq "HI" ? "1" : "0"}]
+    set text [string map [list $pin "$pin\n      function : \"$function\";"] $text]
+    incr tied
+  }
+}
+set file [open $view w]
+puts -nonewline $file $text
+close $file
+utl::info FLW 971 "$tied tied outputs marked constant in [file tail $view]"
+
+# The partition will route M1 to M5, so the LEF blocks all five layers over the whole block, not
+# only what placement has used so far.
+set die [$block getDieArea]
+foreach name {M1 M2 M3 M4 M5} {
+  set layer [[[ord::get_db] getTech] findLayer $name]
+  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+write_abstract_lef -bloat_occupied_layers $views/npb_port.lef

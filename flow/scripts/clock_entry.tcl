@@ -1,0 +1,72 @@
+# Clock entry: the divide-by-2 gate sits beside the clk_core pin
+
+# The gate's input is where the launch and capture clocks of every clk_core to clk_lnk crossing
+# part, so it is placed by hand on a free site near the pin and fixed there before global
+# placement. It must end within CLOCK_ENTRY_DISTANCE of the pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *div2* [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+if {[llength $gates] != 1} {
+  utl::error FLW 921 "Expected one clock gate in the divide-by-2, found [llength $gates]"
+}
+set gate [lindex $gates 0]
+set gate_width [[$gate getMaster] getWidth]
+
+set pin [[$block findBTerm clk_core] getBBox]
+set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+
+# Fixed cells (taps, end caps) by row
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} {
+    set box [$inst getBBox]
+    dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Rows nearest the pin first, then the first free site from the core edge inwards
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}] $row]
+}
+set placed 0
+foreach entry [lsort -integer -index 0 $rows] {
+  set row [lindex $entry 1]
+  set box [$row getBBox]
+  set y [$box yMin]
+  set site_width [[$row getSite] getWidth]
+  set taken [expr {[dict exists $fixed $y] ? [dict get $fixed $y] : {}}]
+  for {set x [$box xMin]} {$x + $gate_width <= [$box xMin] + 5 * $dbu} {incr x $site_width} {
+    set free 1
+    foreach span $taken {
+      lassign $span lx ux
+      if {$x < $ux && $lx < $x + $gate_width} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      $gate setOrient [$row getOrient]
+      $gate setLocation $x $y
+      $gate setPlacementStatus FIRM
+      set placed 1
+      break
+    }
+  }
+  if {$placed} {
+    break
+  }
+}
+
+set distance [expr {(abs([lindex [$gate getLocation] 0] - $pin_x) + abs([lindex [$gate getLocation] 1] - $pin_y)) / double($dbu)}]
+if {!$placed || $distance > $::env(CLOCK_ENTRY_DISTANCE)} {
+  utl::error FLW 922 "Clock gate [$gate getName] could not be placed within $::env(CLOCK_ENTRY_DISTANCE) um of the clk_core pin"
+}
+utl::info FLW 923 [format "Clock gate %s fixed %.2f um from the clk_core pin" [$gate getName] $distance]

@@ -1,0 +1,76 @@
+# Physical flow: ORFS runs out of its own tree, and every result of a level lands in build/LEVEL
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build
+FLOW_CORES ?= 4
+FLOW_ARGS ?=
+
+# DFFHQx4 has no scan twin. The platform's own list also bars the SDFH cells that the scan swap needs.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQ*_ASAP7* SDFL*_ASAP7*
+
+flow_dir = $(abspath $(FLOW_BUILD)/$(1))
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	PROJECT_ROOT=$(CURDIR) \
+	WORK_HOME=$(call flow_dir,$(1)) \
+	RESULTS_DIR=$(call flow_dir,$(1)) \
+	LOG_DIR=$(call flow_dir,$(1))/logs \
+	REPORTS_DIR=$(call flow_dir,$(1))/reports \
+	OBJECTS_DIR=$(call flow_dir,$(1))/objects \
+	PARTITION_DIR=$(call flow_dir,npb_port)/abstract \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	$(FLOW_ARGS)
+
+# run_script LEVEL SCRIPT LOG [VARIABLES]
+run_script = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3) $(4)
+
+.PHONY: port-synth port-floorplan port-gp port-place port-abstract port-plan-check
+.PHONY: top-synth top-floorplan top-gp top-place top-plan-check
+
+# Partition
+port-synth:
+	$(call orfs,npb_port) $(call flow_dir,npb_port)/1_2_yosys.v
+	cp -p $(call flow_dir,npb_port)/1_2_yosys.v $(call flow_dir,npb_port)/1_synth.v
+
+port-floorplan: port-synth
+	$(call orfs,npb_port) floorplan
+	$(call run_script,npb_port,flow/scripts/stop_checks.tcl,stop_checks_floorplan,CHECK_ODB=2_floorplan.odb)
+
+port-gp: port-floorplan
+	$(call orfs,npb_port) 3_3_place_gp
+	$(call run_script,npb_port,flow/scripts/stop_checks.tcl,stop_checks_gp,CHECK_ODB=3_3_place_gp.odb)
+
+port-place: port-gp
+	$(call orfs,npb_port) place
+	$(call run_script,npb_port,flow/scripts/stop_checks.tcl,stop_checks_place,CHECK_ODB=3_place.odb)
+	$(call run_script,npb_port,flow/scripts/report_place.tcl,report_place,CHECK_ODB=3_place.odb)
+
+port-abstract: port-place
+	$(call run_script,npb_port,flow/scripts/abstract.tcl,abstract_slow,VIEW_CORNER=slow CHECK_ODB=3_place.odb)
+	$(call run_script,npb_port,flow/scripts/abstract.tcl,abstract_fast,VIEW_CORNER=fast CHECK_ODB=3_place.odb)
+
+port-plan-check:
+	$(call run_script,npb_port,scripts/check_plan.tcl,check_plan,CHECK_ODB=$(if $(wildcard $(call flow_dir,npb_port)/3_place.odb),3_place.odb,3_3_place_gp.odb))
+
+# Top, on the partition's placed views
+top-synth:
+	$(call orfs,npb_top) $(call flow_dir,npb_top)/1_2_yosys.v
+	cp -p $(call flow_dir,npb_top)/1_2_yosys.v $(call flow_dir,npb_top)/1_synth.v
+
+top-floorplan: top-synth port-abstract
+	$(call orfs,npb_top) floorplan
+	$(call run_script,npb_top,flow/scripts/stop_checks.tcl,stop_checks_floorplan,CHECK_ODB=2_floorplan.odb)
+
+top-gp: top-floorplan
+	$(call orfs,npb_top) 3_3_place_gp
+	$(call run_script,npb_top,flow/scripts/stop_checks.tcl,stop_checks_gp,CHECK_ODB=3_3_place_gp.odb)
+
+top-place: top-gp
+	$(call orfs,npb_top) place
+	$(call run_script,npb_top,flow/scripts/stop_checks.tcl,stop_checks_place,CHECK_ODB=3_place.odb)
+	$(call run_script,npb_top,flow/scripts/report_place.tcl,report_place,CHECK_ODB=3_place.odb)
+
+top-plan-check:
+	$(call run_script,npb_top,scripts/check_plan.tcl,check_plan,CHECK_ODB=$(if $(wildcard $(call flow_dir,npb_top)/3_place.odb),3_place.odb,3_3_place_gp.odb))
