@@ -1,7 +1,7 @@
 package npb_pkg;
 
   // Sizing
-  localparam int REQ_QUEUE_DEPTH = 8;
+  localparam int REQ_QUEUE_DEPTH = 4;
   localparam int QUEUE_INDEX_WIDTH = 4;
   localparam int PORTS = 4;
   localparam int TAGS = 256;
