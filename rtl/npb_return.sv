@@ -11,7 +11,7 @@ module npb_return
   input  logic                                    clk_core,
   input  logic                                    core_rst,
   input  logic                                    scan_en,
-  input  logic                                    cycle_b,
+  input  logic                                    div_sync,
 
   // Head descriptors
   input  logic [PORTS-1:0]                        rel_head_valid,
@@ -45,6 +45,15 @@ module npb_return
   output logic [5:0]                              ret_end,
   output logic                                    ret_error
 );
+
+  // Local copy of the clk_lnk phase
+  // Each copy keeps the divider's counter off a die-wide net. Like that counter it
+  // takes no reset, and div_sync clears it on the same edge, so the two agree.
+  logic cycle_b;
+
+  always_ff @(posedge clk_core) begin
+    cycle_b <= div_sync ? 1'b0 : ~cycle_b;
+  end
 
   localparam int STREAMS = 64;
   localparam int META_WIDTH = 29;

@@ -11,7 +11,7 @@ module npb_slot_store #(
   input  logic         clk_core,
   input  logic         core_rst,
   input  logic         scan_en,
-  input  logic         cycle_b,
+  input  logic         div_sync,
 
   // Tag table access
   input  logic         tt_wr_valid,
@@ -68,6 +68,15 @@ module npb_slot_store #(
   logic         even_data_clk;
   logic         odd_data_clk;
   logic         output_clk;
+
+  // Local copy of the clk_lnk phase
+  // Each copy keeps the divider's counter off a die-wide net. Like that counter it
+  // takes no reset, and div_sync clears it on the same edge, so the two agree.
+  logic cycle_b;
+
+  always_ff @(posedge clk_core) begin
+    cycle_b <= div_sync ? 1'b0 : ~cycle_b;
+  end
 
   // The next edge loads a write into the SRAM input registers. cycle_b is high in the
   // cycle in which the partition's writes are on the boundary.

@@ -111,7 +111,6 @@ module npb_top
 
   logic                                    clk_req;
   logic [1:0]                              phase_count;
-  logic                                    cycle_b;
   logic                                    req_edge_next;
   logic                                    lnk_hold;
   logic                                    core_rst;
@@ -199,10 +198,7 @@ module npb_top
     .phase_count (phase_count)
   );
 
-  // The divider and every partition's clk_lnk divider are cleared by the same
-  // div_sync, so the count's low bit is high in the second clk_core cycle of each
-  // clk_lnk cycle, and a count of 3 is followed by a clk_req edge.
-  assign cycle_b = phase_count[0];
+  // A count of 3 is followed by a clk_req edge.
   assign req_edge_next = (phase_count == 2'd3);
 
   // Core reset sequence
@@ -351,7 +347,7 @@ module npb_top
     .clk_core      (clk_core),
     .core_rst      (core_rst),
     .scan_en       (scan_en),
-    .cycle_b       (cycle_b),
+    .div_sync      (div_sync),
     .tt_wr_valid   (tt_wr_valid[0]),
     .tt_wr_tag     (tt_wr_tag[0]),
     .tt_wr_data    (tt_wr_data[0]),
@@ -450,7 +446,7 @@ module npb_top
     .clk_core      (clk_core),
     .core_rst      (core_rst),
     .scan_en       (scan_en),
-    .cycle_b       (cycle_b),
+    .div_sync      (div_sync),
     .tt_wr_valid   (tt_wr_valid[1]),
     .tt_wr_tag     (tt_wr_tag[1]),
     .tt_wr_data    (tt_wr_data[1]),
@@ -549,7 +545,7 @@ module npb_top
     .clk_core      (clk_core),
     .core_rst      (core_rst),
     .scan_en       (scan_en),
-    .cycle_b       (cycle_b),
+    .div_sync      (div_sync),
     .tt_wr_valid   (tt_wr_valid[2]),
     .tt_wr_tag     (tt_wr_tag[2]),
     .tt_wr_data    (tt_wr_data[2]),
@@ -648,7 +644,7 @@ module npb_top
     .clk_core      (clk_core),
     .core_rst      (core_rst),
     .scan_en       (scan_en),
-    .cycle_b       (cycle_b),
+    .div_sync      (div_sync),
     .tt_wr_valid   (tt_wr_valid[3]),
     .tt_wr_tag     (tt_wr_tag[3]),
     .tt_wr_data    (tt_wr_data[3]),
@@ -679,7 +675,7 @@ module npb_top
     .clk_core        (clk_core),
     .core_rst        (core_rst),
     .scan_en         (scan_en),
-    .cycle_b         (cycle_b),
+    .div_sync        (div_sync),
     .rel_head_valid  (rel_head_valid),
     .rel_head_index  (rel_head_index),
     .rel_head_stream (rel_head_stream),
