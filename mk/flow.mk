@@ -50,6 +50,7 @@ port-place: port-gp
 port-abstract: port-place
 	$(call run_script,npb_port,flow/scripts/abstract.tcl,abstract_slow,VIEW_CORNER=slow CHECK_ODB=3_place.odb)
 	$(call run_script,npb_port,flow/scripts/abstract.tcl,abstract_fast,VIEW_CORNER=fast CHECK_ODB=3_place.odb)
+	$(call run_script,npb_port,flow/scripts/abstract.tcl,abstract_typical,VIEW_CORNER=typical CHECK_ODB=3_place.odb)
 
 port-plan-check:
 	$(call run_script,npb_port,scripts/check_plan.tcl,check_plan,CHECK_ODB=$(if $(wildcard $(call flow_dir,npb_port)/3_place.odb),3_place.odb,3_3_place_gp.odb))

@@ -11,7 +11,7 @@ gds = "build/npb_top/6_final.gds"
 name = "npb_port"
 lef = "build/npb_port/abstract/npb_port.lef"
 gds = "build/npb_port/6_final.gds"
-lib = { slow = "build/npb_port/abstract/npb_port_slow.lib", fast = "build/npb_port/abstract/npb_port_fast.lib" }
+lib = { slow = "build/npb_port/abstract/npb_port_slow.lib", typical = "build/npb_port/abstract/npb_port_typical.lib", fast = "build/npb_port/abstract/npb_port_fast.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -26,6 +26,25 @@ sdc = ["constraints/npb_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/npb_top.shift.sdc"]
+
+# West pins on clk_core: div_sync, the scan ports and the clk_req phase keep 500 ps outside,
+# as the return stream does; scan_en is a static mode input.
+[[timing.port]]
+name = ["div_sync", "scan_in*", "scan_out*", "req_phase"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

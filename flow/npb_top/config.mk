@@ -9,6 +9,7 @@ include $(PROJECT_ROOT)/flow/common.mk
 PARTITION_DIR ?= $(PROJECT_ROOT)/build/npb_port/abstract
 export PARTITION_SLOW_LIB = $(PARTITION_DIR)/npb_port_slow.lib
 export PARTITION_FAST_LIB = $(PARTITION_DIR)/npb_port_fast.lib
+export PARTITION_TYPICAL_LIB = $(PARTITION_DIR)/npb_port_typical.lib
 
 # Synthesis; npb_port stays a black box
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/npb_pkg.sv $(filter-out %/npb_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
