@@ -176,6 +176,7 @@ package npb_bench_pkg;
     bit credit_hold;
     int arrive_percent;
     int commit_percent;
+    int commit_lag;
     bit commit_hold;
     int device_write_percent;
 
@@ -192,6 +193,7 @@ package npb_bench_pkg;
       credit_hold = 0;
       arrive_percent = 5;
       commit_percent = 50;
+      commit_lag = 0;
       commit_hold = 0;
       device_write_percent = 30;
     endfunction
@@ -237,6 +239,10 @@ package npb_bench_pkg;
   int commit_cycle[4][$];
   int requests_taken[4];
   int posted_pending[4];
+
+  // Completions sent that COUNT[K] must show, since the last rst_core_n
+  int injected_drops[4];
+  int injected_errors[4];
 
   // Stimulus settings
   link_profile profile[4];
@@ -293,6 +299,8 @@ package npb_bench_pkg;
         commit_cycle[k].delete();
         requests_taken[k] = 0;
         posted_pending[k] = 0;
+        injected_drops[k] = 0;
+        injected_errors[k] = 0;
         profile[k] = new();
         idle_tag_completions[k] = 0;
         first_cycle_extras[k] = 0;
@@ -314,11 +322,13 @@ package npb_bench_pkg;
       ring_read_data.delete();
     endfunction
 
-    // Ports disabled by rst_core_n; BAR and IDs stay as they were until rewritten, since headers
-    // launched before the reset has acted still carry them
+    // Ports disabled and counters cleared by rst_core_n; BAR and IDs stay as they were until
+    // rewritten, since headers launched before the reset has acted still carry them
     static function void reset_registers();
       for (int k = 0; k < 4; k++) begin
         port_ctrl[k] = register_reset_value(8'(16 * k));
+        injected_drops[k] = 0;
+        injected_errors[k] = 0;
       end
     endfunction
 

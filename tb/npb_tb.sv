@@ -920,7 +920,12 @@ module npb_tb;
   endtask
 
   task automatic check_counts(int port, int drops, int errors);
-    ring_expect(8'(16 * port) + REG_COUNT, {16'(errors), 16'(drops)});
+    logic [31:0] value;
+    ring_read(8'(16 * port) + REG_COUNT, value);
+    if (value != {16'(errors), 16'(drops)}) begin
+      fail($sformatf("COUNT[%0d] reads DROP_COUNT %0d and ERR_COUNT %0d, expected %0d and %0d", port, value[15:0],
+                     value[31:16], 16'(drops), 16'(errors)));
+    end
   endtask
 
   // Runs
@@ -966,6 +971,7 @@ module npb_tb;
       profile[k].credit_delay_max = profile[k].credit_delay_min + rng.range(0, 100);
       profile[k].arrive_percent = 10;
       profile[k].commit_percent = 40;
+      profile[k].commit_lag = rng.chance(50) ? rng.range(20, 160) : 0;
     end
     ring_wait_idle();
     for (int k = 0; k < 4; k++) begin
@@ -980,7 +986,15 @@ module npb_tb;
   task automatic run_ordering();
     command_t command;
     int start;
+
+    // Posted-write counts start from zero, so the held rounds' stamps stay below 16
+    for (int k = 0; k < 4; k++) begin
+      profile[k].arrive_percent = 0;
+    end
     configure_all(0, 128);
+    hold_every_slot(3);
+    lag_every_slot(576);
+
     set_profiles(40, 120, SPLIT_RANDOM, 100);
     for (int k = 0; k < 4; k++) begin
       profile[k].arrive_percent = 20;
@@ -1070,6 +1084,121 @@ module npb_tb;
       check_stamp(1, 0, 0, 0);
       check_stamp(0, 1, 0, 0);
       check_stamp(0, 1, 1, 1);
+    end
+  endtask
+
+  // Completed requests of the outstanding commands from first_id on
+  function automatic int requests_done_since(int first_id);
+    int count;
+    count = 0;
+    for (int s = 0; s < 64; s++) begin
+      foreach (stream_queue[s][i]) begin
+        if (stream_queue[s][i].id >= first_id) begin
+          for (int r = 0; r < 9; r++) begin
+            count += stream_queue[s][i].request_done[r];
+          end
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // Four 4 KB reads a port take all of its 128 slots while one posted write on every port is held,
+  // so every slot waits on a stamp and nothing may return. One commit a round then releases them.
+  // Arrivals stay below 16, so a slot that keeps a wrong stamp waits for a commit that never comes.
+  task automatic hold_every_slot(int rounds);
+    int first_id;
+    int beats;
+    int start;
+    for (int k = 0; k < 4; k++) begin
+      profile[k].arrive_percent = 0;
+      profile[k].commit_hold = 0;
+      profile[k].commit_percent = 100;
+    end
+    set_profiles(20, 60, SPLIT_128, 100);
+    ret_ready_percent = 100;
+    wait_posted_drained();
+
+    for (int round = 0; round < rounds; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        profile[k].commit_hold = 1;
+        posted_requests[k] = 1;
+      end
+      start = cycle;
+      while (posted_pending[0] == 0 || posted_pending[1] == 0 || posted_pending[2] == 0 || posted_pending[3] == 0) begin
+        @(posedge clk_core);
+        if (cycle - start > 200) begin
+          fail("held slots: the posted writes did not arrive");
+        end
+      end
+
+      first_id = next_command_id;
+      beats = beats_returned;
+      for (int i = 0; i < 16; i++) begin
+        send(aligned_command(i));
+      end
+      wait_sent();
+      start = cycle;
+      while (requests_done_since(first_id) < 16 * 8) begin
+        cycles(16);
+        if (cycle - start > 6000) begin
+          fail($sformatf("held slots: %0d of 128 requests completed", requests_done_since(first_id)));
+        end
+      end
+      cycles(100);
+      if (beats_returned != beats) begin
+        fail("held slots: a beat left before the posted write ahead of it was committed");
+      end
+
+      for (int k = 0; k < 4; k++) begin
+        profile[k].commit_hold = 0;
+      end
+      wait_done(10000);
+    end
+    note($sformatf("held slots: %0d rounds of 128 slots on every port", rounds));
+  endtask
+
+  // Single-slot reads one after another on every port, while posted writes arrive often and
+  // commit late. Each slot in turn reaches the head of its port complete and still waiting, so a
+  // slot released early sends its beat before the commit. The reads are spaced so that a port's
+  // consecutive stamps commit further apart than a beat takes to leave. Arrivals stop before the
+  // last reads return, so a stamp kept too high hangs the run.
+  task automatic lag_every_slot(int count);
+    command_t command;
+    logic [63:0] offset;
+    int first_id;
+    int start;
+    set_profiles(10, 30, SPLIT_SINGLE, 100);
+    for (int k = 0; k < 4; k++) begin
+      profile[k].arrive_percent = 60;
+      profile[k].commit_lag = 60;
+      profile[k].commit_hold = 0;
+      profile[k].device_write_percent = 30;
+    end
+    ret_ready_percent = 100;
+
+    first_id = next_command_id;
+    for (int i = 0; i < count; i++) begin
+      offset = random_offset();
+      command = make_command(offset, rng.range(1, 128 - int'(offset[6:0])), i % 64);
+      send(command);
+      wait_sent();
+      cycles(8);
+    end
+    start = cycle;
+    while (requests_done_since(first_id) < commands_outstanding()) begin
+      @(posedge clk_core);
+      if (cycle - start > 20000) begin
+        fail("lagging commits: reads not completed");
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      profile[k].arrive_percent = 0;
+    end
+    wait_done(20000);
+    wait_posted_drained();
+    for (int k = 0; k < 4; k++) begin
+      profile[k].commit_lag = 0;
     end
   endtask
 
@@ -1390,6 +1519,88 @@ module npb_tb;
       end
     end
     wait_done(40000);
+
+    // Free slots, not queue entries, bound every port
+    set_profiles(10, 30, SPLIT_128, 100);
+    check_slot_bound(29);
+    check_slot_bound(30);
+  endtask
+
+  // A read of the given number of 128-byte slots, 1 to 33
+  function automatic command_t slot_command(int slots, int stream);
+    logic [63:0] offset;
+    offset = random_offset();
+    if (slots == 33) begin
+      offset[6:0] = 7'(rng.range(1, 127));
+      return make_command(offset, 4096, stream);
+    end
+    offset[6:0] = 7'd0;
+    return make_command(offset, 128 * slots, stream);
+  endfunction
+
+  // Three reads on every port leave it the given number of free slots. A read needing one slot
+  // more must wait, and one needing exactly that many must be sent. Completions are held
+  // meanwhile, because the return stream's output queue frees a slot as soon as its beats are
+  // read from the buffer.
+  task automatic check_slot_bound(int left);
+    command_t command;
+    int base;
+    int expected;
+    int start;
+    bit fits;
+    for (int pass = 0; pass < 2; pass++) begin
+      fits = (pass == 1);
+      fill_slots(left);
+      base = requests_taken[0] + requests_taken[1] + requests_taken[2] + requests_taken[3];
+      expected = 0;
+      for (int i = 0; i < 4; i++) begin
+        command = slot_command(fits ? left : left + 1, 12 + i);
+        expected += request_count(command);
+        send(command);
+      end
+      start = cycle;
+      while (cycle - start < 400) begin
+        cycles(8);
+        if (fits && requests_taken[0] + requests_taken[1] + requests_taken[2] + requests_taken[3] - base == expected) begin
+          break;
+        end
+      end
+      if (fits && cycle - start >= 400) begin
+        fail($sformatf("slot bound: reads of %0d slots not sent to ports with %0d free", left, left));
+      end
+      if (!fits && requests_taken[0] + requests_taken[1] + requests_taken[2] + requests_taken[3] != base) begin
+        fail($sformatf("slot bound: a read of %0d slots was sent to a port with %0d free", left + 1, left));
+      end
+      for (int k = 0; k < 4; k++) begin
+        profile[k].completion_hold = 0;
+      end
+      wait_done(20000);
+    end
+  endtask
+
+  // Three reads a port, sent with completions held, leaving each port the given number of slots
+  task automatic fill_slots(int left);
+    command_t command;
+    int base;
+    int expected;
+    int start;
+    for (int k = 0; k < 4; k++) begin
+      profile[k].completion_hold = 1;
+    end
+    base = requests_taken[0] + requests_taken[1] + requests_taken[2] + requests_taken[3];
+    expected = 0;
+    for (int i = 0; i < 12; i++) begin
+      command = slot_command((i < 8) ? 33 : 62 - left, i);
+      expected += request_count(command);
+      send(command);
+    end
+    start = cycle;
+    while (requests_taken[0] + requests_taken[1] + requests_taken[2] + requests_taken[3] - base < expected) begin
+      cycles(8);
+      if (cycle - start > 4000) begin
+        fail($sformatf("slot bound: three reads a port leaving %0d slots were not all sent", left));
+      end
+    end
   endtask
 
   task automatic run_reset_core();
@@ -1769,6 +1980,11 @@ module npb_tb;
     cycles(200);
     if (commands_outstanding() != 0) begin
       fail("commands outstanding at the end");
+    end
+
+    // Every port's counters against the faults its link sent
+    for (int k = 0; k < 4; k++) begin
+      check_counts(k, injected_drops[k], injected_errors[k]);
     end
     note($sformatf("%0d commands taken, %0d returned, %0d lost; %0d beats, %0d with ret_error, %0d behind posted writes",
                    commands_accepted, commands_returned, commands_lost, beats_returned, beats_in_error,

@@ -55,6 +55,7 @@ module npb_tb_link #(
   int arrivals;
   int arrivals_device;
   int commits;
+  int arrival_cycles[$];
   int valid_since;
   bit hold_pending;
   logic [127:0] held_header;
@@ -110,6 +111,7 @@ module npb_tb_link #(
     arrivals = 0;
     arrivals_device = 0;
     commits = 0;
+    arrival_cycles.delete();
     valid_since = -1;
     hold_pending = 0;
     held_header = '0;
@@ -434,10 +436,12 @@ module npb_tb_link #(
     cred <= 4'(count);
   endfunction
 
-  // Posted writes from the link and their commits
+  // Posted writes from the link and their commits. With a commit lag, each write is committed
+  // that many clk_core cycles after it arrived.
   function automatic void drive_posted();
     bit arrive;
     bit commit;
+    bit due;
     bit directed;
     logic [15:0] rid;
     int arrived_before;
@@ -463,11 +467,21 @@ module npb_tb_link #(
         arrivals_device = arrivals;
       end
     end
+    if (settings.commit_lag > 0) begin
+      due = !settings.commit_hold && commits < arrived_before && arrival_cycles[0] + settings.commit_lag <= cycle;
+    end else begin
+      due = !settings.commit_hold && commits < arrived_before && rng.chance(settings.commit_percent);
+    end
+    if (arrive) begin
+      arrival_cycles.push_back(cycle);
+    end
+
     // The first-cycle stimulus commits the write that arrives with it
-    if (extra_posted || (!settings.commit_hold && commits < arrived_before && rng.chance(settings.commit_percent))) begin
+    if (extra_posted || due) begin
       commit = 1;
       commits++;
       commit_cycle[PORT].push_back(cycle);
+      void'(arrival_cycles.pop_front());
     end
     extra_posted = 0;
     posted_pending[PORT] = arrivals - commits;
@@ -611,6 +625,15 @@ module npb_tb_link #(
                                    10'(total), record.command.tc, record.command.ro, record.command.ido,
                                    requester_id[PORT]);
         completion_started(sending, current);
+      end
+    end
+
+    // What the port's counters will show
+    if (beat_index == 0) begin
+      if (current.stale) begin
+        injected_drops[PORT]++;
+      end else if (current.error || current.extra_dwords > 0) begin
+        injected_errors[PORT]++;
       end
     end
 
