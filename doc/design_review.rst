@@ -56,7 +56,7 @@ Findings
      - medium
      - Count from the launch edge. The partition's crossing register is its
        hr\_ output and feeds the steering counters directly, and a waiting
-       command is retried at each clk_core edge. The worst case is 6 cycles,
+       command is retried at each clk_core edge. The worst case is 7 cycles,
        with no pipeline stage on the wire.
      - bench run credits (credit-starved case), the latency assertion in
        every bench run, placement timing of npb_top on the hr\_ paths

@@ -852,7 +852,7 @@ stays under the limits given under `Rates and sizes`_. It is chosen at first
 synthesis from the measured partition, and the outlines are fixed from the
 same figures.
 
-.. list-table:: measured at first synthesis
+.. list-table:: measured at first synthesis (run R01, slow corner)
    :header-rows: 1
 
    * - level
@@ -860,22 +860,34 @@ same figures.
      - cells
      - cell area (um2)
      - flops
-     - outline (um)
-     - utilization
+     - placed outline (um)
+     - utilization at placement
    * - npb_port
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 4
+     - 29,565
+     - 4,126
+     - 7,122
+     - 98.1 x 88.6
+     - 54.9%
    * - npb_top
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 4
+     - 29,461
+     - 4,143 and 12 SRAMs
+     - 9,321
+     - 439 x 294
+     - 50.0%
+
+Both levels are over their estimates: the partition by 34% and the top by
+96%. The queue depth moves the partition by only about 1,700 cells between 4
+and 8, so we set it to 4, the value nearest the estimate; the workload's
+return rate is unchanged at that depth. The partition's size comes mostly from
+the ordering state of its 128 slots, the 256-tag maps (the outstanding map and
+each tag's next completion block) and the 256-bit realignment and buffer write
+registers. The top's comes from the SRAM input registers of four ports, the
+four-entry return queue of 540-bit beats and the per-stream sequence tables.
+Because the partition holds more cells than planned, its outline is 0.9 times
+as tall as it is wide rather than the plan's 88 x 68 um, so that four of them
+still fit along the south edge of a 3:2 top.
 
 Verification
 ------------

@@ -1,0 +1,75 @@
+Runs
+====
+
+One row a run of the physical flow, newest last. Slack is at the slow corner,
+in ps; hold, overflow and DRC are blank until the stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - R01
+     - 35217f6
+     - npb_port, npb_top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 4,126 (depth 4); top 4,143
+     - r01_first_synthesis
+   * - R02a
+     - RTL of 23:50
+     - npb_port
+     - placement
+     - -21.7
+     - -21.7
+     -
+     - 0 (global route)
+     -
+     - 4,338
+     - r02_trial_placement
+   * - R02a
+     - RTL of 23:50
+     - npb_top
+     - placement
+     - -64.4
+     - -815.6
+     -
+     - 0 (global route, 39 min)
+     -
+     - 6,470
+     - r02_trial_placement
+   * - R02b
+     - 91cade2
+     - npb_port
+     - placement
+     - +12.8
+     - 0
+     -
+     -
+     -
+     - 4,657
+     - r02_trial_placement
+   * - R02b
+     - 91cade2
+     - npb_top
+     - placement
+     - -71.4
+     - -156.2
+     -
+     -
+     -
+     - 6,135
+     - r02_trial_placement

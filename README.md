@@ -1,0 +1,94 @@
+# Pleione-NPB
+
+Pleione-NPB is the non-posted read balancer of a four-link PCIe Gen5 root
+complex. It takes read commands of up to 4 KB, sends each one to the root port
+with the most headroom in NP header credits, tags and completion buffer slots,
+issues it there as memory read requests, and returns the data on one 512-bit
+stream in command order per stream. It is built in ASAP7 as four copies of a
+hardened port partition (`npb_port`) under a top (`npb_top`) with 12 SRAMs,
+clocked at 900 MHz with 2:1 and 4:1 divided clocks and an asynchronous ring
+clock.
+
+![npb_port placed, cells coloured by unit](runs/images/npb_port_place.png)
+
+`npb_port` after placement (run R02, commit 91cade2): the completion receiver (yellow), the
+ordering state (orange), the tag pool (gold), the header builder and
+realigner (violet) and the request queue (pink); clocks and resets enter on
+the west edge, the link pins are on the south edge.
+
+**Status: not signed off.** Both levels are placed at full size. Clock trees,
+routing, GDS and the full `signoff` run at both levels are the next milestone;
+until it has run, no timing, power or layout figure below is a sign-off
+figure.
+
+## Targets and measured results
+
+Figures come from the runs named, at the commit given. Placement figures are
+at the slow corner with ideal clocks and estimated wires.
+
+| target | specification | measured | run, commit | state |
+|---|---|---|---|---|
+| return rate, four links at full rate | at least 95 beats per 100 clk_core cycles | 97.5 | bench workload, 7c15a15 | met on RTL |
+| single-stream rate | stated as 50 beats per 100 cycles | 50.4 | bench single_stream, 7c15a15 | met on RTL |
+| returned credit counts in a decision | within 8 clk_core cycles | 6 measured, 7 worst case in the model | bench credits, make model, 7c15a15 | met on RTL |
+| steering choice and reservation | two clk_core cycles | asserted in the RTL on every run | bench, 7c15a15 | met on RTL |
+| setup at SS, 5% OCV | no negative slack | partition +12.8 ps, top -71.4 ps (7 endpoints) at placement | R02, 91cade2 | open: top rerun after the fix in 44dcca3 (R03) |
+| hold at SS and FF | no negative slack | not measured (no clock tree yet) | | open |
+| insertion delay | at most 590 ps (clk_core), 710 ps (divided) | not measured | | open |
+| skew | at most 100 ps per domain and at crossings | not measured | | open |
+| SLVT share | at most 25% of cells | partition 14.7%, top 5.7% | R02 | met at placement |
+| utilization | 58% partition, 52% top | 54.9%, 50.0% (5% kept for the tree and repair) | R02 | met at placement |
+| channels | at most 12 um | checked by `make port-plan-check` and `top-plan-check` | R02 | met at placement |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | not measured | | open |
+| cells | about 22,000 a partition, 15,000 at the top | 29,565 and 29,461 at synthesis | R01, 91cade2 | over the estimates, explained in R01 |
+| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 18 of 20 | signoff mutants, 7c15a15 | met |
+| coverage | 90% of lines and branches | passed (3 of 3 items) | signoff coverage, 35217f6 | met, checked in CI from RTL freeze on |
+
+## What is open
+
+- Clock trees, routing, GDS, the partition's hand-off views from the routed
+  database, and a full `signoff` run at both levels in both modes.
+- Scan chains are swapped in but not yet stitched; the scan shift simulation,
+  the four-state simulation, flat timing, the insertion-delay and skew script
+  and the hand-off report of clock path pessimism are not written yet.
+- Mutant survivors: in the full draw, port 3's odd-bank write during core
+  reset (no defined output shows it); in the control draw, one slot's error bit
+  on port 2 following every request end, and the reset value of a tag lookup
+  valid on port 2.
+- The RTL's own assertions fire before reset has acted when the simulator
+  starts from random values; sign-off's bench runs start from zeros, and its
+  mutant and gate runs read no assertions.
+
+## Building and testing
+
+| command | what it does |
+|---|---|
+| `make sim` | the twelve bench runs on the RTL with Verilator (`make sim TEST=random SEED=5` for one) |
+| `make model` | the two Murphi protocol models with rumur, outside CI |
+| `make port-place`, `make port-abstract` | the partition through placement, and its LEF and timing views |
+| `make top-place` | the top through placement on the partition's views |
+| `make port-plan-check`, `make top-plan-check` | the placed design against the floorplan plan |
+| `make ci` | the test command: everything CI runs (below) |
+
+`make ci` runs `signoff run` with lock, design, bench and mutants on the top,
+lock and design on the partition, the partition through placement with its
+views, its plan check, `signoff run --early` on the partition's globally
+placed database and on the top's synthesized netlist, and ends on
+`N passed, M failed`.
+
+The project needs the `signoff` command, OpenROAD-flow-scripts (with OpenROAD
+and Yosys), the ASAP7 platform with its fakeram macros, Verilator, Icarus
+Verilog, KLayout and rumur (Debian package). `build/` holds every result and is
+not committed.
+
+## Where things are
+
+| folder | contents |
+|---|---|
+| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the review table and the protocol models |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/`, `model/` | the testbench, the reference model and the Murphi models |
+| `constraints/` | SDC by level and mode |
+| `flow/`, `mk/`, `scripts/` | ORFS configurations, Tcl hooks, make fragments and checks |
+| `signoff/`, `design.json`, `designs/` | sign-off configuration by level |
+| `runs/` | the run table, run records and layout pictures |
