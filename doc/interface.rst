@@ -613,7 +613,10 @@ queue has a free entry, and it has at least ``min(n_req, nph)`` free credits
 eligible ports the block picks the one with the largest score
 ``quota * min(credit headroom, tag headroom, slot headroom)``, each headroom
 taken after this command's needs and limited to 255 (credits as counted, or 255
-when unlimited; tags as counted; slots times two). Ties go round robin. Which
+when unlimited; tags as counted; slots times two). Ties go round robin. A
+slot is free again once its beats have been read from the buffer, which may be
+before they leave on the return stream while ``ret_ready`` is low; a queue
+entry is free again when the command's last beat has been read. Which
 port serves a command is otherwise free; a port with quota 0 or disabled gets
 no command.
 
