@@ -88,10 +88,17 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
+# Before the clock tree the core still holds the PLACE_AREA_GROWTH reserve for the tree and
+# repair, so a floorplan or placed database is held to the plan's figure less that reserve.
+set expected [dict get $plan utilization]
+if {[regexp {^[23]_} [file tail $::env(CHECK_ODB)]]} {
+  set expected [expr {$expected / (1.0 + $::env(PLACE_AREA_GROWTH) / 100.0)}]
+}
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-result "utilization" [expr {abs($utilization - [dict get $plan utilization]) <= $utilization_tolerance}] \
-  [format "%.1f%% of a %.1f x %.1f um core, plan %s%% within %.0f points" $utilization \
-    [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] [dict get $plan utilization] $utilization_tolerance]
+result "utilization" [expr {abs($utilization - $expected) <= $utilization_tolerance}] \
+  [format "%.1f%% of a %.1f x %.1f um core, expected %.1f%% (plan %s%%) within %.0f points" $utilization \
+    [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $expected [dict get $plan utilization] \
+    $utilization_tolerance]
 
 # Pins: edge by group, layer, and the top's link pins under their partition
 set tech [[ord::get_db] getTech]
