@@ -6,8 +6,8 @@ scan flops swapped in, 5% derates and the specification's uncertainties
 (``make port-abstract`` then ``make top-place``). The place stage repairs only
 slew and capacitance, so the slack below is before any timing repair.
 
-First run (RTL of about 23:50, depth 8)
----------------------------------------
+R02a: RTL of about 23:50, depth 8
+--------------------------------
 
 The partition missed by 21.7 ps on one path, ``u_clk_div2.phase`` to the
 ``lc_phase`` output, whose budget leaves 131 ps inside the partition. The top
@@ -17,8 +17,8 @@ Global routing of the top needed 39 minutes of extra iterations to reach zero
 overflow; the placer's RUDY map showed 4.75% of tiles over capacity, from
 steering cells spreading into the SRAM channels.
 
-Second run (commit 91cade2, depth 4)
-------------------------------------
+R02b: commit 91cade2, depth 4
+-----------------------------
 
 ::
 
@@ -40,3 +40,16 @@ steering path of the first run no longer appeared among the worst.
 Fix: each slot store and the return engine keep a local copy of the phase,
 cleared by div_sync on the same edge as the divider's counter (commit
 44dcca3). The bench passes unchanged. The next run is R03.
+
+Checks seen to fail
+-------------------
+
+The stop checks failed on real faults while the flow was brought up: an
+unconstrained ``rst_lnk_n`` synchronizer, 3,878 supply pins left unconnected
+after global placement (the flow connects them only in its final report), and
+176 tied partition outputs that the top saw as unconstrained; each was fixed.
+The plan check failed on a copy of the partition settings with ``lc_*`` on the
+north edge (``setting pin edges: lc_* on NORTH, plan SOUTH``, exit 2), and in
+CI's first trial on the R02b partition at 54.9% against 58% within 3 points.
+That check now holds a placed database to the plan's figure less the 5% growth
+reserve (55.2%), which it passes.

@@ -73,3 +73,14 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
      -
      - 6,135
      - r02_trial_placement
+   * - R03
+     - 44dcca3
+     - npb_top
+     - placement
+     - -78.4
+     - -214.6
+     -
+     -
+     -
+     - 6,121
+     - r03_top_placement

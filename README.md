@@ -9,12 +9,12 @@ hardened port partition (`npb_port`) under a top (`npb_top`) with 12 SRAMs,
 clocked at 900 MHz with 2:1 and 4:1 divided clocks and an asynchronous ring
 clock.
 
-![npb_port placed, cells coloured by unit](runs/images/npb_port_place.png)
+![npb_top placed, cells coloured by unit](runs/images/npb_top_place.png)
 
-`npb_port` after placement (run R02, commit 91cade2): the completion receiver (yellow), the
-ordering state (orange), the tag pool (gold), the header builder and
-realigner (violet) and the request queue (pink); clocks and resets enter on
-the west edge, the link pins are on the south edge.
+`npb_top` after placement (run R03, commit 44dcca3): the four partitions along
+the south edge and the twelve SRAMs above them (grey), with each port's slot
+store in the SRAM channels; the return engine (lavender) in the north band,
+steering (gold) and command ingress (light orange) at the west.
 
 **Status: not signed off.** Both levels are placed at full size. Clock trees,
 routing, GDS and the full `signoff` run at both levels are the next milestone;
@@ -32,12 +32,12 @@ at the slow corner with ideal clocks and estimated wires.
 | single-stream rate | stated as 50 beats per 100 cycles | 50.4 | bench single_stream, 7c15a15 | met on RTL |
 | returned credit counts in a decision | within 8 clk_core cycles | 6 measured, 7 worst case in the model | bench credits, make model, 7c15a15 | met on RTL |
 | steering choice and reservation | two clk_core cycles | asserted in the RTL on every run | bench, 7c15a15 | met on RTL |
-| setup at SS, 5% OCV | no negative slack | partition +12.8 ps, top -71.4 ps (7 endpoints) at placement | R02, 91cade2 | open: top rerun after the fix in 44dcca3 (R03) |
+| setup at SS, 5% OCV | no negative slack | partition +12.8 ps (R02b, 91cade2); top -78.4 ps on 5 steering endpoints (R03, 44dcca3), at placement before repair | R02b, R03 | open: steering region and repair after the tree (R03) |
 | hold at SS and FF | no negative slack | not measured (no clock tree yet) | | open |
 | insertion delay | at most 590 ps (clk_core), 710 ps (divided) | not measured | | open |
 | skew | at most 100 ps per domain and at crossings | not measured | | open |
-| SLVT share | at most 25% of cells | partition 14.7%, top 5.7% | R02 | met at placement |
-| utilization | 58% partition, 52% top | 54.9%, 50.0% (5% kept for the tree and repair) | R02 | met at placement |
+| SLVT share | at most 25% of cells | partition 14.7%, top 4.9% | R02b, R03 | met at placement |
+| utilization | 58% partition, 52% top | 54.9%, 49.9% (5% kept for the tree and repair) | R02b, R03 | met at placement |
 | channels | at most 12 um | checked by `make port-plan-check` and `top-plan-check` | R02 | met at placement |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | not measured | | open |
 | cells | about 22,000 a partition, 15,000 at the top | 29,565 and 29,461 at synthesis | R01, 91cade2 | over the estimates, explained in R01 |
