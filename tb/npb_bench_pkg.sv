@@ -179,6 +179,7 @@ package npb_bench_pkg;
     int commit_lag;
     bit commit_hold;
     int device_write_percent;
+    int error_percent;
 
     function new();
       ready_percent = 100;
@@ -196,6 +197,7 @@ package npb_bench_pkg;
       commit_lag = 0;
       commit_hold = 0;
       device_write_percent = 30;
+      error_percent = 0;
     endfunction
   endclass
 
@@ -249,6 +251,7 @@ package npb_bench_pkg;
   int ret_ready_percent;
   int command_gap_percent;
   int error_plan[logic [63:0]];
+  bit held_request[logic [63:0]];
   int idle_tag_completions[4];
   bit first_cycle_extras[4];
   int credit_release_requests[4];
@@ -312,6 +315,7 @@ package npb_bench_pkg;
       ret_ready_percent = 70;
       command_gap_percent = 0;
       error_plan.delete();
+      held_request.delete();
       core_reset_pending = 0;
       lose_window_end = -1;
       last_link_down_cycle = -1000;

@@ -738,8 +738,11 @@ module npb_tb;
     active_low_seen = '0;
     return_low_seen = 0;
     reset_registers();
+
+    // Every link takes a completion and a posted write in its first cycle back
     for (int k = 0; k < 4; k++) begin
       no_requests[k] = 0;
+      first_cycle_extras[k] = 1;
     end
     cycles(length);
     rst_core_n <= 1;
@@ -958,6 +961,7 @@ module npb_tb;
 
   task automatic run_random();
     int allowances [5] = '{0, 4, 8, 16, 64};
+    int held;
     for (int k = 0; k < 4; k++) begin
       configure_port(k, 1, rng.range(1, 255), allowances[rng.below(5)], random_bar(), 16'(rng.next()),
                      16'(rng.next()));
@@ -977,9 +981,24 @@ module npb_tb;
     for (int k = 0; k < 4; k++) begin
       wait_active(k, 1);
     end
+    for (int k = 0; k < 4; k++) begin
+      profile[k].error_percent = 6;
+    end
     ret_ready_percent = 50;
     command_gap_percent = 30;
-    send_random(160, 4096, 16, 20);
+
+    // Returns stopped and one port's commits held now and then, so that requests end in error
+    // and normally while many slots are complete and waiting
+    repeat (8) begin
+      send_random(30, 4096, 16, 20);
+      cycles(rng.range(300, 900));
+      held = rng.below(4);
+      ret_ready_percent = 0;
+      profile[held].commit_hold = 1;
+      cycles(rng.range(200, 600));
+      ret_ready_percent = 50;
+      profile[held].commit_hold = 0;
+    end
     wait_done(100000);
   endtask
 
@@ -1103,6 +1122,22 @@ module npb_tb;
     return count;
   endfunction
 
+  // One posted write arrives on every port and stays uncommitted until commits are let go
+  task automatic hold_posted_write();
+    int start;
+    for (int k = 0; k < 4; k++) begin
+      profile[k].commit_hold = 1;
+      posted_requests[k] = 1;
+    end
+    start = cycle;
+    while (posted_pending[0] == 0 || posted_pending[1] == 0 || posted_pending[2] == 0 || posted_pending[3] == 0) begin
+      @(posedge clk_core);
+      if (cycle - start > 200) begin
+        fail("held posted writes did not arrive");
+      end
+    end
+  endtask
+
   // Four 4 KB reads a port take all of its 128 slots while one posted write on every port is held,
   // so every slot waits on a stamp and nothing may return. One commit a round then releases them.
   // Arrivals stay below 16, so a slot that keeps a wrong stamp waits for a commit that never comes.
@@ -1120,18 +1155,7 @@ module npb_tb;
     wait_posted_drained();
 
     for (int round = 0; round < rounds; round++) begin
-      for (int k = 0; k < 4; k++) begin
-        profile[k].commit_hold = 1;
-        posted_requests[k] = 1;
-      end
-      start = cycle;
-      while (posted_pending[0] == 0 || posted_pending[1] == 0 || posted_pending[2] == 0 || posted_pending[3] == 0) begin
-        @(posedge clk_core);
-        if (cycle - start > 200) begin
-          fail("held slots: the posted writes did not arrive");
-        end
-      end
-
+      hold_posted_write();
       first_id = next_command_id;
       beats = beats_returned;
       for (int i = 0; i < 16; i++) begin
@@ -1483,6 +1507,87 @@ module npb_tb;
     end
     send_random(60, 4096, 16, 20);
     wait_done(40000);
+    mark_every_slot();
+  endtask
+
+  // Four 4 KB reads a port fill all of its slots while the return stream is stopped. One request
+  // of every read is held back until all the others have ended, and then ends the other way: in
+  // error after good ones, or good after errors. A slot that takes the error mark of a later
+  // request then shows it on return. Good slots also wait for a held posted write, so that none
+  // is read before the round is over. Every port takes one more 512-byte read between rounds,
+  // so that the rounds start at other slots.
+  task automatic mark_every_slot();
+    int held_index [3] = '{7, 3, 5};
+    bit held_error [3] = '{1, 0, 1};
+    command_t command;
+    command_t sent[$];
+    logic [63:0] first;
+    int first_id;
+    int start;
+    for (int k = 0; k < 4; k++) begin
+      profile[k].arrive_percent = 0;
+      profile[k].commit_hold = 0;
+      profile[k].commit_percent = 100;
+    end
+    set_profiles(20, 60, SPLIT_128, 100);
+    wait_posted_drained();
+
+    for (int round = 0; round < 3; round++) begin
+      ret_ready_percent = 0;
+      hold_posted_write();
+      first_id = next_command_id;
+      sent.delete();
+      for (int i = 0; i < 16; i++) begin
+        command = aligned_command(i);
+        for (int r = 0; r < 8; r++) begin
+          first = request_first(command, r);
+          if (r == held_index[round]) begin
+            held_request[first] = 1;
+            if (held_error[round]) begin
+              error_plan[first] = (i % 4 == 0) ? PLAN_CA : PLAN_UR;
+            end
+          end else if (!held_error[round]) begin
+            error_plan[first] = (r % 4 == 1) ? PLAN_CA : PLAN_UR;
+          end
+        end
+        sent.push_back(command);
+        send(command);
+      end
+      wait_sent();
+
+      start = cycle;
+      while (requests_done_since(first_id) < 16 * 7) begin
+        cycles(16);
+        if (cycle - start > 6000) begin
+          fail($sformatf("error marks: %0d of 112 requests ended", requests_done_since(first_id)));
+        end
+      end
+      cycles(50);
+      held_request.delete();
+      while (requests_done_since(first_id) < 16 * 8) begin
+        cycles(16);
+        if (cycle - start > 8000) begin
+          fail("error marks: the held requests did not end");
+        end
+      end
+      cycles(50);
+
+      for (int k = 0; k < 4; k++) begin
+        profile[k].commit_hold = 0;
+      end
+      ret_ready_percent = 70;
+      wait_done(10000);
+      foreach (sent[i]) begin
+        for (int r = 0; r < 8; r++) begin
+          error_plan.delete(request_first(sent[i], r));
+        end
+      end
+      repeat (4) begin
+        send(make_command(random_offset() & ~64'h1FF, 512, 8));
+      end
+      wait_done(5000);
+    end
+    note("error marks: three rounds of 128 slots on every port");
   endtask
 
   task automatic run_unaligned();

@@ -214,6 +214,9 @@ module npb_tb_link #(
     request.plans[request.plans.size() - 1].closes = 1;
 
     plan = error_plan.exists(request.first) ? error_plan[request.first] : 0;
+    if (plan == 0 && settings.error_percent > 0 && rng.chance(settings.error_percent)) begin
+      plan = rng.chance(50) ? PLAN_UR : PLAN_CA;
+    end
     count = request.plans.size();
     case (plan)
       PLAN_UR, PLAN_CA: begin
@@ -493,7 +496,7 @@ module npb_tb_link #(
   function automatic link_request next_due_request();
     link_request due[$];
     foreach (pending[i]) begin
-      if (pending[i].due <= cycle) begin
+      if (pending[i].due <= cycle && !held_request.exists(pending[i].first)) begin
         due.push_back(pending[i]);
         if (!profile[PORT].reorder) begin
           break;
