@@ -31,13 +31,19 @@ the design's inputs at the falling edge and reads its outputs captured there
    * - 7c15a15
      - 29
      - 18
+     - random UR and CA endings on every port with ret_ready and commits
+       held for stretches; an error-marks test over all slots in the errors
+       run
+   * - 9d66ada
+     - 29
+     - 19 (one proved equivalent)
      -
 
-Survivors still standing: in the full draw, port 3's odd-bank write valid
-forced high during core reset (the write lands in a buffer row that is
-written again before any slot that uses it is read, so no defined output
-shows it); in the control draw, one slot's error bit on port 2 set at every
-request end, and the reset value of port 2's tag lookup valid. Coverage passed
+Survivors still standing: port 3's odd-bank write valid forced high during
+core reset (full draw) and port 2's tag lookup valid high during core reset
+(control draw). Both act only while every lcK_active is low, when no
+completion can arrive, and the buffer row or tag entry they touch is written
+again before anything reads it, so no defined output shows them. Coverage passed
 its three items at commit 35217f6.
 
 The bench found one fault of the RTL on the way: a request whose second

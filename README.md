@@ -41,7 +41,7 @@ at the slow corner with ideal clocks and estimated wires.
 | channels | at most 12 um | checked by `make port-plan-check` and `top-plan-check` | R02 | met at placement |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | not measured | | open |
 | cells | about 22,000 a partition, 15,000 at the top | 29,565 and 29,461 at synthesis | R01, 91cade2 | over the estimates, explained in R01 |
-| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 18 of 20 | signoff mutants, 7c15a15 | met |
+| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 | signoff mutants, 9d66ada | met |
 | coverage | 90% of lines and branches | passed (3 of 3 items) | signoff coverage, 35217f6 | met, checked in CI from RTL freeze on |
 
 ## What is open
@@ -51,10 +51,9 @@ at the slow corner with ideal clocks and estimated wires.
 - Scan chains are swapped in but not yet stitched; the scan shift simulation,
   the four-state simulation, flat timing, the insertion-delay and skew script
   and the hand-off report of clock path pessimism are not written yet.
-- Mutant survivors: in the full draw, port 3's odd-bank write during core
-  reset (no defined output shows it); in the control draw, one slot's error bit
-  on port 2 following every request end, and the reset value of a tag lookup
-  valid on port 2.
+- Mutant survivors: a buffer write on port 3 and a tag lookup on port 2
+  during core reset; no port can show either, since no completion arrives
+  until lcK_active rises after the reset (run record R04).
 - The RTL's own assertions fire before reset has acted when the simulator
   starts from random values; sign-off's bench runs start from zeros, and its
   mutant and gate runs read no assertions.
