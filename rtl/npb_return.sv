@@ -500,13 +500,23 @@ module npb_return
 
   npb_clk_gate u_out_gate (
     .clk         (clk_core),
-    .enable      (out_valid | out_source_valid),
+    .enable      (core_rst | out_valid | out_source_valid),
     .test_enable (scan_en),
     .gclk        (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_entry <= out_next;
+    out_entry[ENTRY_WIDTH-1:META_WIDTH] <= out_next[ENTRY_WIDTH-1:META_WIDTH];
+  end
+
+  // The beat's fields take the reset, so that no ret_ control output is unknown
+  // while ret_valid is low; the data bytes need none.
+  always_ff @(posedge out_clk) begin
+    if (core_rst) begin
+      out_entry[META_WIDTH-1:0] <= '0;
+    end else begin
+      out_entry[META_WIDTH-1:0] <= out_next[META_WIDTH-1:0];
+    end
   end
 
   assign ret_valid = out_valid;

@@ -1,0 +1,109 @@
+# Flat timing of npb_top with its four partitions, one mode and corner a session (OpenSTA)
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set partitions {u_port0 u_port1 u_port2 u_port3}
+
+if {[catch {
+  # Libraries, without the partition's timing views
+  set top_netlist $::env(FLAT_TOP)/layout/final.v
+  set partition_netlist $::env(FLAT_PARTITION)/layout/final.v
+  foreach file [list $top_netlist $partition_netlist] {
+    if {![file exists $file]} {
+      error "no netlist $file"
+    }
+  }
+  foreach lib $::env(FLAT_LIBS) {
+    if {![string match *npb_port* [file tail $lib]]} {
+      read_liberty $lib
+    }
+  }
+
+  # Netlists
+  read_verilog $partition_netlist
+  read_verilog $top_netlist
+  link_design -no_black_boxes npb_top
+
+  # Parasitics, the partitions' under their instances
+  # FLAT_SPEF=none leaves the wires out, which only a trial run before extraction may do.
+  if {[info exists ::env(FLAT_SPEF)] && $::env(FLAT_SPEF) eq "none"} {
+    puts "note: no parasitics read"
+  } else {
+    foreach file [list $::env(FLAT_TOP)/parasitics/$corner.spef $::env(FLAT_PARTITION)/parasitics/$corner.spef] {
+      if {![file exists $file]} {
+        error "no parasitics $file"
+      }
+    }
+    read_spef $::env(FLAT_TOP)/parasitics/$corner.spef
+    foreach instance $partitions {
+      read_spef -path $instance $::env(FLAT_PARTITION)/parasitics/$corner.spef
+    }
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set annotation [sta::redirect_string_end]
+    puts $annotation
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+      error "no parasitic annotation report"
+    }
+    if {$unannotated > 0} {
+      error "$unannotated drivers have no parasitics, so the names of a SPEF do not match the netlist"
+    }
+  }
+
+  # Constraints of the top
+  set ::env(SIGNOFF_MODE) $mode
+  set ::clock_tree_built 1
+  read_sdc constraints/npb_top.$mode.sdc
+
+  # Partition clocks in functional mode
+  # The top's constraints see each partition as a timing view, so its clk_lnk is declared here as
+  # the partition's own constraints declare it. The link pins keep the top's timing against
+  # clk_core, two cycles with the clk_lnk phase as the enable. Into a clk_lnk register the top's
+  # multicycle would count in clk_lnk periods, so it is counted in clk_core periods from the
+  # launch instead, which gives the same 2222 ps.
+  if {$mode eq "func"} {
+    foreach instance $partitions {
+      set gates {}
+      foreach cell [get_cells $instance/*] {
+        if {[string match ICG* [get_property $cell ref_name]] && [string match *div2* [get_full_name $cell]]} {
+          lappend gates $cell
+        }
+      }
+      if {[llength $gates] != 1} {
+        error "expected one divide-by-2 clock gate in $instance, found [llength $gates]"
+      }
+      set clock clk_lnk[string index $instance end]
+      create_generated_clock -name $clock -source [get_ports clk_core] -edges {1 2 5} \
+        [get_pins -of_objects [lindex $gates 0] -filter "direction == output"]
+      set_clock_uncertainty -setup 50 [get_clocks $clock]
+      set_clock_uncertainty -hold 8 [get_clocks $clock]
+      set inputs [get_ports -filter "direction == input" lc[string index $instance end]_*]
+      set_multicycle_path 2 -setup -start -from $inputs -to [get_clocks $clock]
+      set_multicycle_path 1 -hold -start -from $inputs -to [get_clocks $clock]
+    }
+  }
+  set_propagated_clock [all_clocks]
+
+  # Slack
+  set setup_wns [sta::worst_slack -max]
+  set setup_tns [sta::total_negative_slack -max]
+  set hold_wns [sta::worst_slack -min]
+  set hold_tns [sta::total_negative_slack -min]
+  puts "\n==== worst setup path, $mode, $corner"
+  report_checks -path_delay max -format full_clock_expanded -digits 1
+  puts "\n==== worst hold path, $mode, $corner"
+  report_checks -path_delay min -format full_clock_expanded -digits 1
+  puts "\n==== unconstrained endpoints"
+  check_setup -unconstrained_endpoints
+} message]} {
+  puts "FLAT FAIL $mode $corner: $message"
+  exit 1
+}
+
+set line [format "%-6s %-5s setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps TNS %10.1f ps" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+if {$setup_wns < 0 || $hold_wns < 0} {
+  puts "FLAT FAIL $line"
+  exit 1
+}
+puts "FLAT PASS $line"
