@@ -33,6 +33,7 @@ signoff_step() {
 
 signoff_step top_function signoff/npb_top.toml --only lock,design,bench,mutants -j 8
 signoff_step port_function signoff/npb_port.toml --only lock,design
+step unknown_outputs scripts/xcheck.sh build/ci/xcheck_rtl
 step port_place_and_views make port-abstract
 step port_plan_check make port-plan-check
 signoff_step port_early signoff/npb_port.toml --early build/npb_port/3_3_place_gp.odb -j 4

@@ -70,6 +70,7 @@ at the slow corner with ideal clocks and estimated wires.
 | `make ci` | the test command: everything CI runs (below) |
 
 `make ci` runs `signoff run` with lock, design, bench and mutants on the top,
+the four-state check of the RTL's outputs in Icarus,
 lock and design on the partition, the partition through placement with its
 views, its plan check, `signoff run --early` on the partition's globally
 placed database and on the top's synthesized netlist, and ends on
