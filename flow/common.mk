@@ -38,3 +38,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree; timing is repaired in POST_CTS_TCL once the SDC has been read against the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5

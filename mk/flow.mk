@@ -27,7 +27,8 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 run_script = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3) $(4)
 
 .PHONY: port-synth port-floorplan port-gp port-place port-abstract port-plan-check
-.PHONY: top-synth top-floorplan top-gp top-place top-plan-check
+.PHONY: port-cts port-route port-final port-views
+.PHONY: top-synth top-floorplan top-gp top-place top-plan-check top-cts top-route top-final
 
 # Partition
 port-synth:
@@ -52,6 +53,25 @@ port-abstract: port-place
 	$(call run_script,npb_port,flow/scripts/abstract.tcl,abstract_fast,VIEW_CORNER=fast CHECK_ODB=3_place.odb)
 	$(call run_script,npb_port,flow/scripts/abstract.tcl,abstract_typical,VIEW_CORNER=typical CHECK_ODB=3_place.odb)
 
+# Partition back end; each stage starts from the database of the one before
+port-cts: port-place
+	$(call orfs,npb_port) cts
+	$(call run_script,npb_port,flow/scripts/report_stage.tcl,report_4_cts,CHECK_ODB=4_cts.odb)
+
+port-route: port-cts
+	$(call orfs,npb_port) route
+
+port-final: port-route
+	$(call orfs,npb_port) finish
+	$(call run_script,npb_port,flow/scripts/report_stage.tcl,report_6_final,CHECK_ODB=6_final.odb)
+	$(call run_script,npb_port,flow/scripts/scan_chains.tcl,scan_chains,CHECK_ODB=6_final.odb)
+
+# Views of the routed partition, one corner a session
+port-views: port-final
+	$(call run_script,npb_port,flow/scripts/abstract.tcl,views_slow,VIEW_CORNER=slow CHECK_ODB=6_final.odb)
+	$(call run_script,npb_port,flow/scripts/abstract.tcl,views_fast,VIEW_CORNER=fast CHECK_ODB=6_final.odb)
+	$(call run_script,npb_port,flow/scripts/abstract.tcl,views_typical,VIEW_CORNER=typical CHECK_ODB=6_final.odb)
+
 port-plan-check:
 	$(call run_script,npb_port,scripts/check_plan.tcl,check_plan,CHECK_ODB=$(if $(wildcard $(call flow_dir,npb_port)/3_place.odb),3_place.odb,3_3_place_gp.odb))
 
@@ -75,3 +95,16 @@ top-place: top-gp
 
 top-plan-check:
 	$(call run_script,npb_top,scripts/check_plan.tcl,check_plan,CHECK_ODB=$(if $(wildcard $(call flow_dir,npb_top)/3_place.odb),3_place.odb,3_3_place_gp.odb))
+
+# Top back end, on the routed partition's views
+top-cts: port-views
+	$(call orfs,npb_top) cts
+	$(call run_script,npb_top,flow/scripts/report_stage.tcl,report_4_cts,CHECK_ODB=4_cts.odb)
+
+top-route: top-cts
+	$(call orfs,npb_top) route
+
+top-final: top-route
+	$(call orfs,npb_top) finish
+	$(call run_script,npb_top,flow/scripts/report_stage.tcl,report_6_final,CHECK_ODB=6_final.odb)
+	$(call run_script,npb_top,flow/scripts/scan_chains.tcl,scan_chains,CHECK_ODB=6_final.odb)

@@ -20,7 +20,9 @@ export PINS_NORTH = cfg_* st_* cb_even_* cb_odd_* tt_* hr_* rel_*
 export PINS_SOUTH = lc_*
 export PINS_WEST = scan_in* test_mode rst_lnk_n core_rst clk_core div_sync lnk_hold scan_en scan_out*
 export PINS_EAST =
-export PIN_LAYERS_VERTICAL = M3 M5
+# North and south pins on M3 only: M5 pins met the supply straps, which run to the edge on M5,
+# and left spacing and short markers that the router could not clear
+export PIN_LAYERS_VERTICAL = M3
 export PIN_LAYERS_HORIZONTAL = M4
 
 # Power grid, supply pins on the M5 straps
@@ -34,3 +36,19 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.65
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/clock_entry.tcl
 export CLOCK_ENTRY_DISTANCE = 10
+
+# Scan: two chains stitched by location once global placement has put the flops somewhere
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 0 1
+export SCAN_DOMAIN_GATES = *div2*
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+
+# Clock tree: root buffer at the pin, trees on its clk_core branch and behind the gates
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_root.tcl
+export CLOCK_ROOT_GATE = *div2*
+export CLOCK_ROOT_CELL = BUFx12_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CLOCK_BALANCE_TAPS = clk_core_tree_buf clk_core_gates_buf u_clk_div2.u_gate.u_icg
+export CLOCK_BALANCE_TOLERANCE = 15
+export CLOCK_GATE_DIRECT = 16
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L

@@ -57,3 +57,28 @@ export PLACE_DENSITY = 0.60
 
 # Final report: M8 and M9 need a resistance
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
+
+# Scan: the top's own chains 0 to 3 stitched by location; chains 4 to 11 run through the
+# partitions as the RTL connects them
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 0 1 2 3
+export SCAN_DOMAIN_GATES = *div4*
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+
+# Clock tree: a trunk from the west pin to the centre, taps at the partition pins and in the SRAM
+# and north bands, trees behind the band taps and the gates. SRAM clocks join their registers'
+# leaf nets after the tree, and the taps are then balanced against the partitions' own latency.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
+export CLOCK_ROOT_CELL = BUFx12_ASAP7_75t_SL
+export CLOCK_TRUNK_REPEAT = 60
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CLOCK_LEAF_TCL = $(FLOW_SCRIPTS)/clock_leaf.tcl
+export CLOCK_BALANCE_TAPS = clk_tap_u_port0 clk_tap_u_port1 clk_tap_u_port2 clk_tap_u_port3 clk_tap_band clk_tap_north clk_tap_gates clk_tap_divider
+export CLOCK_BALANCE_TOLERANCE = 15
+# Mean insertion delay of the routed partition's clk_core registers at the slow corner
+export CLOCK_BLOCK_LATENCY = 171
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_GATE_DIRECT = 16
+
+# Repair: gate cloning once copied a band tap and moved 38 flops onto the copy, off the tree
+export SKIP_GATE_CLONING = 1

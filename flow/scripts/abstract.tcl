@@ -17,7 +17,17 @@ read_sdc $::env(SDC_FILE)
 # over two cycles.
 delete_generated_clock [get_clocks clk_lnk]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Once the tree is built the arcs carry it. The port delays were read without it, since a delay
+# on a reference pin of the deleted clk_lnk would be left dangling.
+if {[string match {[456]_*} $::env(CHECK_ODB)]} {
+  set_propagated_clock [all_clocks]
+}
+if {[string match {[56]_*} $::env(CHECK_ODB)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set views $::env(RESULTS_DIR)/abstract

@@ -1,0 +1,32 @@
+# Timing repair on the built tree, with the port budgets measured from it
+
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+merge_divider_copies $::env(SCAN_DOMAIN_GATES)
+if {[info exists ::env(CLOCK_LEAF_TCL)]} {
+  source $::env(CLOCK_LEAF_TCL)
+}
+
+# The SDC is read again so that every input and output delay counts from the registers' mean
+# clock arrival. ORFS has dropped SDC_FILE by this stage, hence FLOW_SDC.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+if {[info exists ::env(CLOCK_BALANCE_TAPS)]} {
+  remove_delay_buffers
+  clock_balance $::env(CLOCK_BALANCE_TAPS)
+}
+estimate_parasitics -placement
+
+source $::env(FLOW_SCRIPTS)/clock_report.tcl
+clock_report $::env(REPORTS_DIR)/cts_clock.rpt
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

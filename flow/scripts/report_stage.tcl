@@ -1,0 +1,64 @@
+# Stage report: setup at the slow corner, hold at the fast one, area, and the clock report
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Routed databases are extracted, others estimated from placement
+set stage [file rootname $::env(CHECK_ODB)]
+if {[string match {[56]_*} $stage] && $stage ne "5_1_grt"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+set report [open $::env(REPORTS_DIR)/stage_$stage.rpt w]
+puts $report "$stage, parasitics $parasitics"
+# Each search frees the paths of the one before, so every list is used up before the next
+foreach {kind corner} {max slow min fast} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  set total 0.0
+  set failing {}
+  foreach path [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [get_property $path slack]}]
+    lappend failing [format "  %.1f %s -> %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  puts $report [format "%s at %s: WNS %.1f ps, TNS %.1f ps, %d endpoints failing" \
+    [expr {$kind eq "max" ? "setup" : "hold"}] $corner $worst $total [llength $failing]]
+  foreach line [lrange $failing 0 4] {
+    puts $report $line
+  }
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK" || [$master isFiller]} {
+    continue
+  }
+  incr cells
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core [$block getCoreArea]
+puts $report [format "cells %d, cell area %.1f um2, core %.1f um2" $cells $area \
+  [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]]
+close $report
+
+source $::env(FLOW_SCRIPTS)/clock_report.tcl
+clock_report $::env(REPORTS_DIR)/stage_${stage}_clock.rpt
+puts [exec cat $::env(REPORTS_DIR)/stage_$stage.rpt]
