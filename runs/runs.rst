@@ -84,3 +84,25 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
      -
      - 6,121
      - r03_top_placement
+   * - R05
+     - e21f4ba
+     - npb_port
+     - GDS
+     - +34.2
+     - 0
+     - -5.8 (FF, 21)
+     - 0
+     - 46
+     - 5,180
+     - r05_partition_back_end
+   * - R05
+     - e21f4ba
+     - npb_top
+     - clock tree (stopped)
+     - -206.6
+     -
+     -
+     -
+     -
+     -
+     - r05_partition_back_end

@@ -16,10 +16,11 @@ the south edge and the twelve SRAMs above them (grey), with each port's slot
 store in the SRAM channels; the return engine (lavender) in the north band,
 steering (gold) and command ingress (light orange) at the west.
 
-**Status: not signed off.** Both levels are placed at full size. Clock trees,
-routing, GDS and the full `signoff` run at both levels are the next milestone;
-until it has run, no timing, power or layout figure below is a sign-off
-figure.
+**Status: not signed off.** The partition is routed to GDS (run R05) with 46
+router markers and a 5.8 ps hold miss left; the top is placed, with its scan
+chains stitched and a first clock tree that misses its targets. The full
+`signoff` run has not been made at either level, so no figure below is a
+sign-off figure.
 
 ## Targets and measured results
 
@@ -32,11 +33,11 @@ at the slow corner with ideal clocks and estimated wires.
 | single-stream rate | stated as 50 beats per 100 cycles | 50.4 | bench single_stream, 7c15a15 | met on RTL |
 | returned credit counts in a decision | within 8 clk_core cycles | 6 measured, 7 worst case in the model | bench credits, make model, 7c15a15 | met on RTL |
 | steering choice and reservation | two clk_core cycles | asserted in the RTL on every run | bench, 7c15a15 | met on RTL |
-| setup at SS, 5% OCV | no negative slack | partition +12.8 ps (R02b, 91cade2); top -78.4 ps on 5 steering endpoints (R03, 44dcca3), at placement before repair | R02b, R03 | open: steering region and repair after the tree (R03) |
-| hold at SS and FF | no negative slack | not measured (no clock tree yet) | | open |
-| insertion delay | at most 590 ps (clk_core), 710 ps (divided) | not measured | | open |
-| skew | at most 100 ps per domain and at crossings | not measured | | open |
-| SLVT share | at most 25% of cells | partition 14.7%, top 4.9% | R02b, R03 | met at placement |
+| setup at SS, 5% OCV | no negative slack | partition routed and extracted +34.2 ps (R05, e21f4ba); top -78.4 ps on 5 steering endpoints at placement before repair (R03, 44dcca3) | R03, R05 | met in the partition; open at the top |
+| hold at SS and FF | no negative slack | partition routed: -5.8 ps at FF on 21 endpoints; top not measured | R05, e21f4ba | open: hold ECO on the routed partition |
+| insertion delay | at most 590 ps (clk_core), 710 ps (divided) | partition routed: clk_core 209-257 ps, clk_lnk 226-252 ps (own check); top tree 381-920 ps | R05, e21f4ba | met in the partition; open at the top |
+| skew | at most 100 ps per domain and at crossings | partition: 48 ps clk_core, 26 ps clk_lnk, crossings within 38 ps; top 539 ps | R05, e21f4ba | met in the partition; open at the top |
+| SLVT share | at most 25% of cells | partition routed 16.0% (own check), top 4.9% at placement | R03, R05 | met |
 | utilization | 58% partition, 52% top | 54.9%, 49.9% (5% kept for the tree and repair) | R02b, R03 | met at placement |
 | channels | at most 12 um | checked by `make port-plan-check` and `top-plan-check` | R02 | met at placement |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | not measured | | open |
@@ -46,11 +47,19 @@ at the slow corner with ideal clocks and estimated wires.
 
 ## What is open
 
-- Clock trees, routing, GDS, the partition's hand-off views from the routed
-  database, and a full `signoff` run at both levels in both modes.
-- Scan chains are swapped in but not yet stitched; the scan shift simulation,
-  the four-state simulation, flat timing, the insertion-delay and skew script
-  and the hand-off report of clock path pessimism are not written yet.
+- The top's clock tree (the trunk to the die's centre and the branches under
+  the SRAM band), its routing and GDS; a steering placement region for the
+  five S2 paths of R03.
+- In the partition: 46 router markers (edge pins on M5 against the M5 straps;
+  the next run moves the pins to M3) and the 5.8 ps hold miss, for a hold ECO
+  on the routed database.
+- A full `signoff` run at both levels in both modes, with every miss in
+  `signoff/pending`, then RTL freeze and coverage in CI.
+- Own checks written but not yet run on final databases: the scan shift
+  simulation on the routed netlists (it passed on the placed, stitched
+  netlists of both levels), flat timing across the levels (it needs sign-off's
+  extracted netlists). The four-state run passes on the RTL and on both
+  synthesized netlists.
 - Mutant survivors: a buffer write on port 3 and a tag lookup on port 2
   during core reset; no port can show either, since no completion arrives
   until lcK_active rises after the reset (run record R04).
@@ -66,6 +75,9 @@ at the slow corner with ideal clocks and estimated wires.
 | `make model` | the two Murphi protocol models with rumur, outside CI |
 | `make port-place`, `make port-abstract` | the partition through placement, and its LEF and timing views |
 | `make top-place` | the top through placement on the partition's views |
+| `make port-final`, `make port-views` | the partition's clock tree, routing and GDS, and its views from the routed database |
+| `make top-final` | the top's clock tree, routing and GDS on the routed partition's views |
+| `make checks` | the project's own checks: scan shift, unknown outputs, clock trees, SLVT share, flat timing, hand-off report |
 | `make port-plan-check`, `make top-plan-check` | the placed design against the floorplan plan |
 | `make ci` | the test command: everything CI runs (below) |
 
