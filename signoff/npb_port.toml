@@ -62,3 +62,8 @@ scheme = "reset"
 from = ["rst_lnk_n"]
 modes = ["func"]
 reason = "the link reset pin is asynchronous and reaches only its clk_lnk reset synchronizer"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock branch, inserted with the chains"

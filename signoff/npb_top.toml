@@ -57,3 +57,8 @@ scheme = "reset"
 from = ["rst_core_n", "rst_req_n", "rst_ring_n", "rst_lnk_n"]
 modes = ["func"]
 reason = "reset pins are asynchronous and each reaches only the reset synchronizer of its domain"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock branch, inserted with the chains"
