@@ -73,7 +73,7 @@ export CLOCK_ROOT_CELL = BUFx12_ASAP7_75t_SL
 export CLOCK_TRUNK_REPEAT = 60
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CLOCK_LEAF_TCL = $(FLOW_SCRIPTS)/clock_leaf.tcl
-export CLOCK_BALANCE_TAPS = clk_tap_u_port0 clk_tap_u_port1 clk_tap_u_port2 clk_tap_u_port3 clk_tap_band clk_tap_north clk_tap_gates clk_tap_divider
+export CLOCK_BALANCE_TAPS = clk_tap_u_port0_buf clk_tap_u_port1_buf clk_tap_u_port2_buf clk_tap_u_port3_buf clk_tap_band_buf clk_tap_north_buf clk_tap_gates_buf clk_tap_divider_buf
 export CLOCK_BALANCE_TOLERANCE = 15
 # Mean insertion delay of the routed partition's clk_core registers at the slow corner
 export CLOCK_BLOCK_LATENCY = 171

@@ -95,7 +95,7 @@ proc clock_balance {taps} {
     foreach branch $early {
       set tap [$block findInst $branch]
       set name clk_delay_$added
-      set delay [odb::dbInst_create $block $delay_master $name]
+      set delay [odb::dbInst_create $block $delay_master ${name}_buf]
       set delayed [odb::dbNet_create $block $name]
       $delayed setSigType CLOCK
       if {[string match ICG* [[$tap getMaster] getName]]} {

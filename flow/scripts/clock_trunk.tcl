@@ -11,8 +11,9 @@ set repeat [expr {int($::env(CLOCK_TRUNK_REPEAT) * $dbu)}]
 set clock_net [[$block findBTerm clk_core] getNet]
 
 # Buffer on a new net, driven from a net, placed at a point
+# The buffer takes the net's name with _buf: a netlist may not give a cell and a net one name.
 proc trunk_buffer {block master name input x y} {
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master ${name}_buf]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
