@@ -106,3 +106,14 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
      -
      -
      - r05_partition_back_end
+   * - R06
+     - 2235ba6
+     - npb_port
+     - sign-off timing and layout groups on R05
+     - +6.6
+     - 0
+     - +3.5
+     -
+     - 46
+     - 5,147
+     - r06_partition_signoff_groups

@@ -16,8 +16,8 @@ the south edge and the twelve SRAMs above them (grey), with each port's slot
 store in the SRAM channels; the return engine (lavender) in the north band,
 steering (gold) and command ingress (light orange) at the west.
 
-**Status: not signed off.** The partition is routed to GDS (run R05) with 46
-router markers and a 5.8 ps hold miss left; the top is placed, with its scan
+**Status: not signed off.** The partition is routed to GDS (run R05) and passes
+sign-off's timing group (R06), with 46 router markers left; the top is placed, with its scan
 chains stitched and a first clock tree that misses its targets. The full
 `signoff` run has not been made at either level, so no figure below is a
 sign-off figure.
@@ -33,8 +33,8 @@ at the slow corner with ideal clocks and estimated wires.
 | single-stream rate | stated as 50 beats per 100 cycles | 50.4 | bench single_stream, 7c15a15 | met on RTL |
 | returned credit counts in a decision | within 8 clk_core cycles | 6 measured, 7 worst case in the model | bench credits, make model, 7c15a15 | met on RTL |
 | steering choice and reservation | two clk_core cycles | asserted in the RTL on every run | bench, 7c15a15 | met on RTL |
-| setup at SS, 5% OCV | no negative slack | partition routed and extracted +34.2 ps (R05, e21f4ba); top -78.4 ps on 5 steering endpoints at placement before repair (R03, 44dcca3) | R03, R05 | met in the partition; open at the top |
-| hold at SS and FF | no negative slack | partition routed: -5.8 ps at FF on 21 endpoints; top not measured | R05, e21f4ba | open: hold ECO on the routed partition |
+| setup at SS, 5% OCV | no negative slack | partition routed: +6.6 ps in sign-off's timing group (R06); top -78.4 ps on 5 steering endpoints at placement before repair (R03, 44dcca3) | R03, R06 | met in the partition; open at the top |
+| hold at SS and FF | no negative slack | partition routed: +3.5 ps in sign-off's timing group (R06); top not measured | R06, e21f4ba | met in the partition; open at the top |
 | insertion delay | at most 590 ps (clk_core), 710 ps (divided) | partition routed: clk_core 209-257 ps, clk_lnk 226-252 ps (own check); top tree 381-920 ps | R05, e21f4ba | met in the partition; open at the top |
 | skew | at most 100 ps per domain and at crossings | partition: 48 ps clk_core, 26 ps clk_lnk, crossings within 38 ps; top 539 ps | R05, e21f4ba | met in the partition; open at the top |
 | SLVT share | at most 25% of cells | partition routed 16.0% (own check), top 4.9% at placement | R03, R05 | met |
@@ -50,9 +50,9 @@ at the slow corner with ideal clocks and estimated wires.
 - The top's clock tree (the trunk to the die's centre and the branches under
   the SRAM band), its routing and GDS; a steering placement region for the
   five S2 paths of R03.
-- In the partition: 46 router markers (edge pins on M5 against the M5 straps;
-  the next run moves the pins to M3) and the 5.8 ps hold miss, for a hold ECO
-  on the routed database.
+- In the partition: 46 router markers, five of them shorts (edge pins on M5
+  against the M5 straps; the next run moves the pins to M3), and a rebuild so
+  that sign-off's structure and crossings checks can read its netlist (R06).
 - A full `signoff` run at both levels in both modes, with every miss in
   `signoff/pending`, then RTL freeze and coverage in CI.
 - Own checks written but not yet run on final databases: the scan shift
