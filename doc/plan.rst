@@ -790,9 +790,12 @@ Pins and routing
      - 11
 
 On an 88 um edge, 509 pins fit one vertical layer at every second track (M5
-at 48 nm or M7 at 64 nm). The partition's north edge carries 990 pins, one
-every 89 nm, which is more than M5 holds at every second track (916), so those
-pins are spread over M3 and M5.
+at 48 nm or M7 at 64 nm). The partition's north edge carries 990 pins, more
+than M5 holds at every second track. They go on M3 alone, whose 36 nm pitch
+holds about 1,360 at every second track of the measured 98 um edge. A first
+routed partition had them on M3 and M5, and the M5 pins sat beside the M5
+supply straps that reach the edge, which left 32 spacing markers that the
+router could not clear (run R05).
 
 Partitions route signals on M1 to M5 and present their supply pins on M5
 straps. The top routes signals up to M7, and its power grid reaches M9.
