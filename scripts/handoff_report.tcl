@@ -34,46 +34,10 @@ proc clock_path {pin} {
   return [lreverse $path]
 }
 
-if {[catch {
-  # Design at the slow corner
-  set design $::env(CHECK_DB)
-  if {![file exists $design]} {
-    error "no database $design"
-  }
-  foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty $lib
-  }
-  read_db $design
-  set ::clock_tree_built 1
-  set ::env(SIGNOFF_MODE) func
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-  source $::env(PLATFORM_DIR)/setRC.tcl
+set script_dir [file dirname [file normalize [info script]]]
 
-  # Parasitics
-  # Given SPEF comes first. A routed database is extracted as the flow's final report does, and
-  # before routing the wires are estimated from placement.
-  set routed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-      set routed 1
-      break
-    }
-  }
-  if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-    read_spef $::env(CHECK_SPEF)
-    set parasitics "from $::env(CHECK_SPEF)"
-  } elseif {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(REPORTS_DIR)/[file rootname [file tail $design]].spef
-    write_spef $spef
-    read_spef $spef
-    set parasitics "extracted"
-  } else {
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-  }
+if {[catch {
+  source [file join $script_dir check_design.tcl]
   puts "[file tail $design], slow corner, setup, parasitics $parasitics"
 
   # Worst register path of each clock pair
