@@ -119,5 +119,7 @@ export ECO_CAP_MARGIN = 10
 # (R22). Long nets are split at the tree stage instead (CTS_REPAIR_WIRE_LENGTH), and the last
 # violations go to the ECO stage on extracted wires.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_route.tcl
+# No cell or partition pin lies on M6 or M7; the platform holds 25% of every layer back
+export UPPER_LAYER_ADJUSTMENT = 0.10
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_report.tcl
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -17,3 +17,22 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [get_full_name $net]
 }
 utl::info FLW 971 "Clock trunk rule on [llength $trunk_nets] nets"
+
+# The tree builder's own rule on its root nets goes. Those nets start in the band's channels and
+# the gap, and global route gave the rule up on one of them after 30 extra iterations and started
+# again (R26 on a branch net, R28 on clknet_0_clk_tap_gap0_direct).
+set dropped 0
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
+    $net setNonDefaultRule NULL
+    incr dropped
+  }
+}
+utl::info FLW 972 "Tree builder's rule taken off $dropped clock nets"
+
+# Over the SRAMs only M6 runs east and west. R27's route ended with 31 of its 52 overflowed edges
+# there, each one track over a capacity of 6, most on the row 4 um inside the band's south edge.
+# No cell or partition pin sits on M6 or M7 at this level, so those layers keep a smaller
+# reserve for the detailed router than the lower ones.
+set_global_routing_layer_adjustment M6-M7 $::env(UPPER_LAYER_ADJUSTMENT)
