@@ -57,6 +57,7 @@ scripts_gp = $(addprefix flow/scripts/,clock_entry.tcl top_regions.tcl top_fence
 scripts_place = flow/scripts/resize_limits.tcl flow/scripts/report_place.tcl
 scripts_cts = $(addprefix flow/scripts/,clock_root.tcl clock_trunk.tcl clock_leaf.tcl clock_balance.tcl \
 	clock_report.tcl cts_repair.tcl band_buffers.tcl scan_restitch.tcl report_stage.tcl extraction.tcl)
+# Only the top's global route runs these two
 scripts_route = flow/scripts/clock_route.tcl flow/scripts/grt_report.tcl
 scripts_eco = flow/scripts/eco_extract.tcl flow/scripts/eco.tcl
 scripts_final = flow/scripts/layer_rc.tcl flow/scripts/scan_chains.tcl
@@ -167,7 +168,7 @@ do-port-cts:
 	$(call run_script,npb_port,flow/scripts/report_stage.tcl,report_4_cts,CHECK_ODB=4_cts.odb)
 
 port-route: port-cts
-	$(call stage,npb_port,route,$(call stamp,npb_port,cts) $(scripts_route))
+	$(call stage,npb_port,route,$(call stamp,npb_port,cts))
 
 do-port-route:
 	$(call orfs,npb_port) route
