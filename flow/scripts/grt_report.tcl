@@ -1,10 +1,12 @@
 # Timing, electrical and clock report on the global route's parasitics, in its own session
 
-# The SDC again, as after the tree, so that the port delays count from the tree on these wires.
-# ORFS loads the written copy, which lacks the procedures that the clock report needs.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+# ORFS loads the SDC as the tree stage wrote it, with its port delays resolved, but the clock
+# report needs the clock arrival procedures that the project's SDC sources
+source /opt/signoff/sdc.tcl
+
+# The parasitics are written out too, since a saved global route cannot be read back with them
+# (GRT-0008)
+estimate_parasitics -global_routing -spef_file $::env(REPORTS_DIR)/stage_5_1_grt.spef
 
 set ::report_stage 5_1_grt
 set ::report_parasitics "from global route"

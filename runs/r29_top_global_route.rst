@@ -1,0 +1,83 @@
+R29: the top's global route converges
+======================================
+
+R29 takes R28's tree stage (the top from synthesis on R25's views, commit
+25f9604) through global route again, with two changes in the route stage's
+hook (``clock_route.tcl``, commit 7f73cf1). No earlier stage changed.
+
+Cause
+-----
+
+R27 ended with 52 congested edges in its report, and 31 of them were
+east-west edges over the buffer SRAMs at a capacity of 6 tracks, most on the
+row 4 um inside the band's south edge::
+
+   violation type: Horizontal congestion
+     srcs: net:_05481_ net:_10595_ net:u_slot0.read_even\[33\] net:u_slot1.cb_even_data\[195\] ...
+     comment: capacity:6 usage:7 overflow:1
+     bbox = (144.7800, 107.7300) - (145.3500, 108.3000) on Layer -
+
+The SRAMs block M1 to M4, so over the band only M6 runs east and west. The
+platform holds 25% of every layer back for the detailed router, which at this
+level matters for pin access on M2 to M5 but not on M6 and M7, where no cell
+or partition pin lies.
+
+R28 had come down to 14 overflowed edges at the 25th iteration and then gave
+up the tree builder's rule on ``clknet_0_clk_tap_gap0_direct`` (GRT-0273) and
+began its 30 iterations again. The tree builder puts its rule on the root net
+of each tree it builds (74 nets here, besides the 13 trunk nets that
+``clock_route.tcl`` names), and most of those start in the band's channels.
+
+Fix
+---
+
+- The tree builder's rule is taken off its 74 root nets before global route.
+  The trunk and the H-tree keep theirs.
+- M6 and M7 keep 10% back instead of 25% (``UPPER_LAYER_ADJUSTMENT``).
+
+Result
+------
+
+The congestion reports of the extra iterations, R28 (second round) against
+R29::
+
+   overflowed edges   it. 5    it. 10   it. 15   it. 20   end
+   R28               10,032    1,316      156       --   stopped
+   R29                2,511      556       35        1   0 at it. 22
+
+::
+
+   Total         13928226       2442224           17.53%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1568225 um
+
+The route took 38 min at 6 threads (R27 ended at 1,796,201 um after failing).
+No rule was given up. A second route with the new global router
+(``-use_cugr``, same settings) finished in 20 s with 26,899 overflowed wires
+and was not used.
+
+Timing on the global route's wires
+----------------------------------
+
+The stage report (``grt_report.tcl``, both corners in the route's session)
+reads::
+
+   setup at slow: WNS -1499.1 ps, TNS -1954469.6 ps, 5779 endpoints failing
+   hold at fast: WNS -178.6 ps, TNS -116932.5 ps, 2358 endpoints failing
+   slew violations 1645, capacitance violations 5
+   clk_core     slow        8732    555.4    629.3    889.8    334.4
+
+Since a saved global route cannot be read back with its parasitics
+(GRT-0008), the report now also writes them as SPEF, and a repeat of the
+route (same result) gave them to a one-corner reading at SS: 2,802
+endpoints fail setup, the worst by 1,492 ps, and clk_core and SRAM clock pins
+arrive from 575 to 863 ps. Two causes stand out in the worst paths:
+
+- The trunk. Its stages take 80 to 123 ps each on these wires
+  (``clk_trunk_entry_2_buf`` 91.1 ps, ``clk_trunk_split_buf`` 99.2 ps,
+  ``clk_trunk_end1_buf`` 122.7 ps) against 15 to 20 ps on the placement
+  estimate, so every tap starts 250 to 510 ps behind the pin before its own
+  tree. At the kit's 12.5 ohm/um on M7, a trunk stage of 200 um at minimum
+  width costs about 90 ps.
+- Wide select nets in the return engine. ``u_return.pipe2_select[0]``
+  reaches the 512-bit merge through a BUFx5 with 23 loads whose wire adds
+  851 ps, and the path ends at -1,492 ps on ``ret_data[443]``.
