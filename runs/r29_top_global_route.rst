@@ -81,3 +81,50 @@ arrive from 575 to 863 ps. Two causes stand out in the worst paths:
 - Wide select nets in the return engine. ``u_return.pipe2_select[0]``
   reaches the 512-bit merge through a BUFx5 with 23 loads whose wire adds
   851 ps, and the path ends at -1,492 ps on ``ret_data[443]``.
+
+Detailed route and the finished top
+-----------------------------------
+
+Detailed routing took 40 min at 12 threads and ended clean::
+
+   [INFO DRT-0199]   Number of violations = 89.
+   [INFO DRT-0199]   Number of violations = 4.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1390852 um.
+   Total number of vias = 726042.
+
+The stage report of the finished top (extracted, both corners in one session)
+against R22c, the last routed top::
+
+                          R22c (no repair)     R29
+   setup at SS            -1,209 ps            -1,447.6 ps, 6,670 endpoints
+   hold at FF             -208 ps              -156.5 ps, 1,687 endpoints
+   slew / load misses                          2,019 / 9
+   clk_core at SS         596 to 930 ps        510.9 to 830.0 ps (skew 319.1)
+   clk_req at SS          616 to 758 ps        464.2 to 598.3 ps
+
+The repairs before global route took steering's broadcast nets off the list of
+worst paths, and the branch buffers took about 90 ps off the tree, but the
+trunk's routed stages and the return engine's wide select nets now set the
+figures. No ECO ran (``ECO_LEVELS`` is empty): with 6,670 endpoints failing,
+by up to 1.4 ns, a repair on the routed database is not the tool for it.
+
+R30: a wide trunk
+-----------------
+
+R30 repeats R29's global route with the trunk's rule at 0.16 um on M6 and M7,
+the next width in the kit's table, which has a fifth of the resistance, and
+the wide-wire spacing of 0.072 um. It converged as R29 did (0 overflowed edges,
+no rule given up, 1,596,735 um, 44 min at 3 threads), and the stage report on
+its wires reads::
+
+                          R29 (0.032 um)        R30 (0.16 um)
+   setup at SS            -1,499.1 ps, 5,779    -877.5 ps, 4,408 endpoints
+   clk_core at SS         555.4 to 889.8 ps     541.1 to 804.4 ps (skew 263.4)
+   clk_req at SS          475.7 to 606.2 ps     463.0 to 606.0 ps
+
+The wide trunk is kept (``clock_route.tcl``). It takes 85 ps off the latest
+clk_core sinks but leaves the window far from its 100 ps, since the trees
+behind the taps and the delay chains of the early taps were balanced on the
+placement estimate.

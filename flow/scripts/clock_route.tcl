@@ -1,9 +1,10 @@
 # Clock trunk routing rule
-# The kit's width table allows M6 and M7 wires of 0.032 um and next 0.16 um, so the trunk keeps
-# the minimum width and takes double spacing instead, one free track on each side.
+# On the minimum width, each routed trunk stage took 80 to 123 ps at SS (R29). The kit's width
+# table allows M6 and M7 wires of 0.032 um and next 0.16 um, so the trunk takes 0.16 um there, at
+# a fifth of the resistance, with the wide-wire spacing of 0.072 um.
 create_ndr -name clock_trunk \
-  -spacing {M2 0.054 M3 0.054 M4 0.072 M5 0.072 M6 0.096 M7 0.096} \
-  -width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032}
+  -spacing {M2 0.054 M3 0.054 M4 0.072 M5 0.072 M6 0.072 M7 0.072} \
+  -width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.16 M7 0.16}
 
 # Only the trunk and the H-tree take it. The branches drop through the band's channels, where the
 # rule cost the tracks that global route lacked: it gave up the rule on one branch net after 30
