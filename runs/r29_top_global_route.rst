@@ -128,3 +128,29 @@ The wide trunk is kept (``clock_route.tcl``). It takes 85 ps off the latest
 clk_core sinks but leaves the window far from its 100 ps, since the trees
 behind the taps and the delay chains of the early taps were balanced on the
 placement estimate.
+
+R29 at sign-off
+---------------
+
+Sign-off on R29 (run so_r29, commit ed2378b, 48 min at ``-j 6``) ends
+``SIGNOFF FAIL``: 22 groups pass, among them routing, drc, lvs, power and
+gatesim, and slack, electrical, clocks and ir stay open::
+
+   fail setup/func/SS: -1.4476 ns (at least 0), u_return.pipe2_select[0]$_DFF_P_/QN to u_return.ret_data[443]$_DFF_P_/D; 2848 of 24489 endpoints miss
+   fail hold/func/FF: -0.15647 ns (at least 0), u_slot3.even_write_data[100]$_DFF_P_/QN to u_slot2.tt_rd_data[0]$_DFF_P_/SI; 2070 of 24476 endpoints miss
+   fail port_skew/func/SS/clk_core: 0.070125 ns (at most 0.05555), u_return.ret_data[75]$_DFF_P_/CLK at 0.5109, mean 0.581; 165 of 556 port registers over
+   fail drop/VDD: 1.8307 % (at most 1.5), 12.8 mV at clk_trunk_hwest_1_buf (175.392, 146.61)
+
+Against R17 (sign-off on R14), clock-pin slew fell from 815 ps on 930 pins to
+185.9 ps on 25, and the port registers' spread from 233 ps on 551 of 556 to
+70.1 ps on 165. Three groups failed outright:
+
+- crossings: two chains now end on ring registers (``ring_out_valid`` and
+  ``u_ring_reset.stage3``), since R28 orders the top's chains by clock leaf.
+  The listed crossing of the chain ends names them now.
+- levels: the partition's GDS had been written again when the partition was
+  rebuilt at 7f73cf1's content, with identical databases but a new date
+  inside, so no partition run had judged it. Run so_p26 signs it off again.
+- record: ``runs/signoff.csv`` held R17's figures; it takes so_r29's.
+
+The routed R30 was finished after this run and has no sign-off yet.

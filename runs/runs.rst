@@ -392,3 +392,25 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
      -
      - 7,562 (tree stage)
      - r24_top_repair_before_route
+   * - R29
+     - ed2378b
+     - npb_top
+     - R28's tree stage routed and finished (tree builder's rule off its root nets, M6 and M7 reserve 10%); no repair at global route, no ECO
+     - -1,447.6 (extracted)
+     - -2,071,725.8
+     - -156.5 (FF, extracted)
+     - 0 at the 22nd iteration
+     - 0 after 8 iterations
+     - 7,562
+     - r29_top_global_route
+   * - R30
+     - 81726ef
+     - npb_top
+     - R29 with the trunk's rule at 0.16 um on M6 and M7; routed
+     - -877.5 (global-route wires)
+     - -554,817.5
+     -
+     - 0 at the 24th iteration
+     - 0
+     - 7,562
+     - r29_top_global_route

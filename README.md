@@ -21,23 +21,23 @@ store in the SRAM channels, and the return engine (lavender) and steering
 SIGNOFF PASS in both modes at every corner (sign-off run so_p25, commit
 2704b6a), with a fanout limit at its placement repair and its scan chains
 ordered by clock leaf, which took its hold buffers from 4,165 to 3,013. The
-top is not. Its last sign-off run (R17, on the routed R14) misses setup, hold,
-clocks, electrical and IR drop, as `signoff/pending` lists. Since then the top's
-clock tree has been rebuilt as a structure (R20, R22), and routed without repair
-at global route (R22c) it reads 596 to 930 ps against R14's 845 to 1,397 ps,
-with no router marker. R22c's own timing reading shows why repair has to come
-before global route. Steering's outputs to the four partitions were routed at
-2.5 times their estimated length, and setup misses by 1.2 ns. Runs R24 to
-R28 move that repair ahead of global route, with buffers at the SRAM band's
-edge. Global route has not yet converged on them: port 1's buffer-pair channel
-stays over its capacity.
+top is not. Its global route converged for the first time with the repairs
+before it (R29: no overflow at the 22nd iteration, once the tree builder's own
+rule came off its root nets and M6 and M7 kept a smaller reserve), and it routed
+with no marker. Sign-off on it (so_r29, commit ed2378b) passes routing, DRC,
+LVS, power and the gate-level bench, and misses setup by 1.448 ns, hold by
+0.156 ns, slew, the port registers' skew and IR drop, as `signoff/pending`
+lists. The return engine's merge select nets and the routed trunk's stages
+set those figures. A trunk at the kit's next wire width (R30) takes 85 ps off
+the latest clock sinks on global-route wires and is routed, but not yet
+signed off.
 
 ![npb_top routed, cells coloured by unit](runs/images/npb_top_final.png)
 
-`npb_top` after routing (run R14): the four partitions along the south edge,
-the twelve SRAMs above them (grey), each port's slot store in the SRAM
-channels, and steering (gold) and the return engine (lavender) just north of
-the band.
+`npb_top` after routing (run R29, commit ed2378b): the four partitions along
+the south edge, the twelve SRAMs above them (grey), each port's slot store in
+the SRAM channels, and steering (gold) and the return engine (lavender) just
+north of the band.
 
 ![npb_port routed, cells coloured by unit](runs/images/npb_port_final.png)
 
@@ -63,52 +63,44 @@ slow corner with ideal clocks and estimated wires.
 | single-stream rate | stated as 50 beats per 100 cycles | 50.4 | sign-off bench, so_p25, 2704b6a | met on RTL |
 | returned credit counts in a decision | within 8 clk_core cycles | 6 measured, 7 worst case in the model | sign-off bench so_p25; make model, 7c15a15 | met on RTL |
 | steering choice and reservation | two clk_core cycles | asserted in the RTL on every run | bench, so_p25 | met on RTL |
-| setup at SS, 5% OCV | no negative slack | partition +13.0 ps (sign-off so_p25 on R25); top -1,249 ps, 3,013 endpoints (sign-off R17 on R14); top routed without repair -1,209 ps (own reading, R22c); top at its tree stage -41.2 ps on div_sync into u_port3 (flow, R26) | so_p25 at 2704b6a, R17 at b7b1ca7, R22c at 4118a94, R26 at 52b6537 | met in the partition; missed at the top |
-| hold at SS and FF | no negative slack | partition +6.1 ps (sign-off so_p25); top -369 ps, 5,899 endpoints at FF (sign-off, R17); top routed without repair -208 ps at FF (own reading, R22c) | so_p25, R17, R22c | met in the partition; missed at the top |
-| clk_core insertion delay | at most 590 ps in one 100 ps window | partition registers 199.9-242.7 ps behind its pin, mean 206 ps (own check and sign-off, R25); top registers 446.5-518.3 ps at the tree stage (flow's estimate, R26) and 596-930 ps routed without repair (own check, R22c; 845-1,397 in R14) | R25, R26, R22c, R14 | met in the partition; missed at the routed top |
-| divided clocks | at most 710 ps | clk_lnk 222.4-246.7 ps (own check, R25); clk_req 425.7-485.1 ps at the top's tree stage (flow's estimate, R26), 616-758 ps routed (R22c) | R25, R26, R22c | met in the partition; routed top missed |
-| skew per domain and at crossings | at most 100 ps | partition clk_core 42.8 ps, crossings 44.8 ps (own check, R25); top clk_core 71.8 ps at the tree stage (flow's estimate, R26), 333.9 ps routed without repair (R22c; 552.4 in R14) | R25, R26, R22c, R14 | met in the partition; missed at the routed top |
+| setup at SS, 5% OCV | no negative slack | partition +13.0 ps (sign-off so_p25 on R25); top -1,448 ps, 2,848 endpoints (sign-off so_r29 on R29); top on global-route wires -877.5 ps with the wide trunk (flow, R30) | so_p25 at 2704b6a, so_r29 at ed2378b, R30 at 81726ef | met in the partition; missed at the top |
+| hold at SS and FF | no negative slack | partition +6.1 ps (sign-off so_p25); top -156 ps at FF in func (2,070 endpoints) and -299 ps at SS in shift on the ring inputs (sign-off so_r29) | so_p25, so_r29 | met in the partition; missed at the top |
+| clk_core insertion delay | at most 590 ps in one 100 ps window | partition registers 199.9-242.7 ps behind its pin, mean 206 ps (own check and sign-off, R25); top registers 510.9-830.0 ps routed (flow's extracted reading, R29; 845-1,397 in R14), 541.1-804.4 ps with the wide trunk on global-route wires (R30) | R25, R29, R30, R14 | met in the partition; missed at the routed top |
+| divided clocks | at most 710 ps | clk_lnk 222.4-246.7 ps (own check, R25); clk_req 464.2-598.3 ps routed (flow's extracted reading, R29) | R25, R29 | met |
+| skew per domain and at crossings | at most 100 ps | partition clk_core 42.8 ps, crossings 44.8 ps (own check, R25); top clk_core 319.1 ps routed (R29; 552.4 in R14); port registers up to 70.1 ps from the mean (sign-off so_r29, limit 55.6) | R25, R29, so_r29, R14 | met in the partition; missed at the routed top |
 | SLVT share | at most 25% of cells | partition 16.6% (own check, R25); top 7.2% at its tree stage (own check, R22) | R25, R22 | met |
 | utilization | 58% partition, 52% top | 54.9%, 50.0% at placement (5% kept for the tree and repair) | R18, R22 | met at placement |
 | channels | at most 12 um | checked by `make port-plan-check` and `top-plan-check` | R02, CI | met at placement |
-| power | (reported) | partition 10.71 mW (sign-off power, typical corner, so_p25); top 145.75 mW with its partitions (R17) | so_p25, R17 | reported |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.27% (sign-off ir, so_p25); top VDD 1.521% (sign-off ir, R17, on the floorplan before R22); not read since, as the power workload fails at speed on R22c | so_p25, R17 | met in the partition; missed at the top by 0.02 points, unread on the present floorplan |
-| routing and layout | no markers, DRC and LVS clean | partition: 0 router markers, sign-off routing, drc, lvs pass (so_p25); top: sign-off routing passes on R22c (so_r22c_ir, 0 markers after 7 iterations), drc and lvs last run on R17 | so_p25, so_r22c_ir, R17 | met in the partition; top routing met on R22c, decks unread since R17 |
+| power | (reported) | partition 10.71 mW (sign-off power, typical corner, so_p25); top 103.48 mW with its partitions (so_r29) | so_p25, so_r29 | reported |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.27% (sign-off ir, so_p25); top VDD 1.831% at a trunk buffer in port 1's buffer-pair channel (sign-off ir, so_r29) | so_p25, so_r29 | met in the partition; missed at the top |
+| routing and layout | no markers, DRC and LVS clean | partition: 0 router markers, sign-off routing, drc, lvs pass (so_p25); top: 0 router markers after 8 iterations, sign-off routing, drc and lvs pass (so_r29) | so_p25, so_r29 | met |
 | cells | about 22,000 a partition, 15,000 at the top | 29,565 and 29,461 at synthesis; 34,746 in the routed partition (R25) | R01, R25 | over the estimates, explained in R01 |
 | mutants | 85% of 30, 70% of 20 in control logic | partition 28 of 30, 20 of 20 (so_p25); top 29 of 30, 19 of 20; the four survivors proved equivalent (R19, proofs rerun at 2704b6a) | R16, R19, so_p25 | met |
 | coverage | 90% of lines and branches | passed (3 of 3 items) | so_p25, CI | met |
-| gate-level simulation | every bench run on both netlists, random starts | partition 24 of 24 (so_p25); top 24 of 24 (R17) | so_p25, R17 | met |
+| gate-level simulation | every bench run on both netlists, random starts | partition 24 of 24 (so_p25); top 24 of 24 (so_r29) | so_p25, so_r29 | met |
 
 ## What is open
 
-- The top has no routed and repaired database from the present scripts. Its
-  long nets are now split before global route (R24, R26), because the repair at
-  global route reroutes each net after every buffer it places and would take
-  hours (R22). Splitting at 100 um put 2,483 repeaters into the SRAM band's
-  channels, and global route did not converge (R24). Buffers at the band's north
-  edge and a 160 um limit brought it close, but global route then gave up the
-  trunk's spacing rule on a branch net and started again (R26). With the rule
-  on the trunk and H-tree only (R27), and on the top rebuilt on R25's views
-  (R28), global route still ends with overflowed edges (R27: 56 after 30
-  iterations; R28: 14 after 25, then a restart, stopped in its second round),
-  in port 1's buffer-pair channel, where two SRAMs' read and write data meet.
-  R22 converged there without the added repeaters. That channel is the next
-  floorplan question. The report on global-route parasitics
-  (`grt_report.tcl`) has run only in a trial on placement estimates, and the
-  ECO stage's setup repair (`ECO_SETUP`) has not run at all.
-- The top's clock window: routed without repair (R22c), its registers read 596
-  to 930 ps. Each H-tree stage took 50 to 75 ps routed against 15 to 20 ps
-  estimated, because branch taps and their delay buffers hung on the H-tree's
-  nets. Since R24 every branch leaves the H-tree through its own buffer, and at
-  R26's tree stage the estimate reads 446.5 to 518.3 ps. No routed reading of
-  that tree exists yet. clk_req runs about 100 ps behind clk_core at FF on
-  the flow's estimate while the two are balanced at SS, with the divider's
-  gate as ICGx1 (R26) and as ICGx3 (R28) alike.
-- The top's timing, electrical and IR rows of `signoff/pending` are still
-  R17's, on R14. The IR drop needs a database that meets setup, since
-  sign-off's power check runs the workload at speed.
-- The top's runs up to R27 were built on the partition's R18 views. R25 has
-  the same LEF and is signed off, and R28 is the top on R25's views.
+- The top's timing and electrical rows. Sign-off on R29 (so_r29) misses
+  setup by 1.448 ns at SS on 2,848 endpoints, worst through the return
+  engine's merge select nets (`u_return.pipe2_select[0]` reaches 512 merge
+  cells through a BUFx5 with 23 loads and 851 ps of wire), and slew on 2,017
+  pins on the same nets. Neither the repair at global route nor the ECO stage
+  ran: with 6,670 endpoints failing by up to 1.4 ns the cause is structural,
+  a fanout tree for those selects before the tree stage.
+- The top's clock window. Each routed trunk stage took 80 to 123 ps at SS on
+  minimum-width wires (R29), and clk_core registers read 510.9 to 830.0 ps.
+  The trunk at 0.16 um on M6 and M7 (R30) reads 541.1 to 804.4 ps on
+  global-route wires and is routed with no marker, not yet finished or signed
+  off. The trees behind the taps were balanced on the placement estimate, so
+  the window stays far from 100 ps until they are balanced on routed wires.
+- The top's IR drop, 1.831% at a trunk buffer standing in port 1's
+  buffer-pair channel inside the SRAM band (so_r29).
+- Sign-off's levels check on so_r29 failed because the partition's GDS was
+  rebuilt (byte for byte in its databases, views and netlist, with a new date
+  in the GDS) after so_p25 judged it; so_p26 is the partition's run on it.
+  The crossings check found two chain ends on ring registers, which the order
+  by clock leaf (R28) made, and the listed crossing now names them.
 - Flat timing across both levels (`make check-flat`, own check on sign-off's
   netlists and SPEF) was last run on R17's databases: func slow setup
   -1,773.9 ps, hold -369.1 ps; func fast setup -1,180.0, hold -333.8; shift
@@ -123,6 +115,8 @@ slow corner with ideal clocks and estimated wires.
 - The top's scan chains are ordered by leaf since R28, as the partition's
   are: at its tree stage 6,824 hops between clock leaves became 1,528, and
   the hold buffers went from 9,500 (R26) to 6,433, 478 of them on scan inputs.
+  The own checks (scan shift, four-state outputs, flat timing, hand-off
+  report) have not yet run on R29's netlists.
 - Mutant survivors: the partition's 8 and 13 and the top's 15 (a buffer write
   on port 3) and 107 (a tag lookup on port 2 during core reset) are proved
   equivalent (R19), the top's and one of the partition's with div_sync held low
