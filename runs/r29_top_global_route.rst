@@ -153,4 +153,19 @@ Against R17 (sign-off on R14), clock-pin slew fell from 815 ps on 930 pins to
   inside, so no partition run had judged it. Run so_p26 signs it off again.
 - record: ``runs/signoff.csv`` held R17's figures; it takes so_r29's.
 
-The routed R30 was finished after this run and has no sign-off yet.
+The levels group is settled by so_p26 (sign-off on the rebuilt partition at
+81726ef): ``SIGNOFF PASS npb_port``, 27 groups, in 16 min.
+
+R30 finished
+------------
+
+R30 routed in 45 min at 12 threads with no marker (1,416,083 um, 722,933
+vias), and its finished top reads, on the flow's extracted wires::
+
+                          R29                    R30
+   setup at SS            -1,447.6 ps, 6,670     -881.7 ps, 4,942 endpoints
+   hold at FF             -156.5 ps, 1,687       -170.4 ps, 1,457 endpoints
+   clk_core at SS         510.9 to 830.0 ps      509.5 to 762.7 ps (skew 253.2)
+   clk_req at SS          464.2 to 598.3 ps      460.2 to 619.5 ps
+
+R30 has no sign-off run yet; ``build/`` holds it at 81726ef's content.

@@ -406,10 +406,10 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
    * - R30
      - 81726ef
      - npb_top
-     - R29 with the trunk's rule at 0.16 um on M6 and M7; routed
-     - -877.5 (global-route wires)
-     - -554,817.5
-     -
+     - R29 with the trunk's rule at 0.16 um on M6 and M7; routed and finished, no sign-off
+     - -881.7 (extracted; -877.5 on global-route wires)
+     - -698,859.0
+     - -170.4 (FF, extracted)
      - 0 at the 24th iteration
      - 0
      - 7,562

@@ -28,9 +28,10 @@ with no marker. Sign-off on it (so_r29, commit ed2378b) passes routing, DRC,
 LVS, power and the gate-level bench, and misses setup by 1.448 ns, hold by
 0.156 ns, slew, the port registers' skew and IR drop, as `signoff/pending`
 lists. The return engine's merge select nets and the routed trunk's stages
-set those figures. A trunk at the kit's next wire width (R30) takes 85 ps off
-the latest clock sinks on global-route wires and is routed, but not yet
-signed off.
+set those figures. A trunk at the kit's next wire width (R30, commit 81726ef)
+is routed with no marker and finished: on the flow's extracted wires its
+setup reads -881.7 ps and clk_core 509.5 to 762.7 ps at SS, but it has no
+sign-off run yet.
 
 ![npb_top routed, cells coloured by unit](runs/images/npb_top_final.png)
 
@@ -90,15 +91,15 @@ slow corner with ideal clocks and estimated wires.
   a fanout tree for those selects before the tree stage.
 - The top's clock window. Each routed trunk stage took 80 to 123 ps at SS on
   minimum-width wires (R29), and clk_core registers read 510.9 to 830.0 ps.
-  The trunk at 0.16 um on M6 and M7 (R30) reads 541.1 to 804.4 ps on
-  global-route wires and is routed with no marker, not yet finished or signed
-  off. The trees behind the taps were balanced on the placement estimate, so
+  The trunk at 0.16 um on M6 and M7 (R30) reads 509.5 to 762.7 ps routed
+  and extracted (flow's reading), with no sign-off run yet. The trees behind the taps were balanced on the placement estimate, so
   the window stays far from 100 ps until they are balanced on routed wires.
 - The top's IR drop, 1.831% at a trunk buffer standing in port 1's
   buffer-pair channel inside the SRAM band (so_r29).
 - Sign-off's levels check on so_r29 failed because the partition's GDS was
   rebuilt (byte for byte in its databases, views and netlist, with a new date
-  in the GDS) after so_p25 judged it; so_p26 is the partition's run on it.
+  in the GDS) after so_p25 judged it; so_p26 (commit 81726ef) signs that GDS
+  off again, SIGNOFF PASS with 27 groups.
   The crossings check found two chain ends on ring registers, which the order
   by clock leaf (R28) made, and the listed crossing now names them.
 - Flat timing across both levels (`make check-flat`, own check on sign-off's
