@@ -147,7 +147,8 @@ Against R17 (sign-off on R14), clock-pin slew fell from 815 ps on 930 pins to
 
 - crossings: two chains now end on ring registers (``ring_out_valid`` and
   ``u_ring_reset.stage3``), since R28 orders the top's chains by clock leaf.
-  The listed crossing of the chain ends names them now.
+  The listed crossing of the chain ends names them now, and the group
+  passes on R30 (run so_x30, ``--only crossings``, commit 91158f3).
 - levels: the partition's GDS had been written again when the partition was
   rebuilt at 7f73cf1's content, with identical databases but a new date
   inside, so no partition run had judged it. Run so_p26 signs it off again.

@@ -101,7 +101,8 @@ slow corner with ideal clocks and estimated wires.
   in the GDS) after so_p25 judged it; so_p26 (commit 81726ef) signs that GDS
   off again, SIGNOFF PASS with 27 groups.
   The crossings check found two chain ends on ring registers, which the order
-  by clock leaf (R28) made, and the listed crossing now names them.
+  by clock leaf (R28) made, and the listed crossing now names them (the
+  group passes on R30, run so_x30).
 - Flat timing across both levels (`make check-flat`, own check on sign-off's
   netlists and SPEF) was last run on R17's databases: func slow setup
   -1,773.9 ps, hold -369.1 ps; func fast setup -1,180.0, hold -333.8; shift
