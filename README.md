@@ -64,9 +64,9 @@ slow corner with ideal clocks and estimated wires.
 | single-stream rate | stated as 50 beats per 100 cycles | 50.4 | sign-off bench, so_p25, 2704b6a | met on RTL |
 | returned credit counts in a decision | within 8 clk_core cycles | 6 measured, 7 worst case in the model | sign-off bench so_p25; make model, 7c15a15 | met on RTL |
 | steering choice and reservation | two clk_core cycles | asserted in the RTL on every run | bench, so_p25 | met on RTL |
-| setup at SS, 5% OCV | no negative slack | partition +13.0 ps (sign-off so_p25 on R25); top -1,448 ps, 2,848 endpoints (sign-off so_r29 on R29); top on global-route wires -877.5 ps with the wide trunk (flow, R30) | so_p25 at 2704b6a, so_r29 at ed2378b, R30 at 81726ef | met in the partition; missed at the top |
+| setup at SS, 5% OCV | no negative slack | partition +13.0 ps (sign-off so_p25 on R25); top -1,448 ps, 2,848 endpoints (sign-off so_r29 on R29); top -881.7 ps with the wide trunk (flow's extracted reading, R30) | so_p25 at 2704b6a, so_r29 at ed2378b, R30 at 81726ef | met in the partition; missed at the top |
 | hold at SS and FF | no negative slack | partition +6.1 ps (sign-off so_p25); top -156 ps at FF in func (2,070 endpoints) and -299 ps at SS in shift on the ring inputs (sign-off so_r29) | so_p25, so_r29 | met in the partition; missed at the top |
-| clk_core insertion delay | at most 590 ps in one 100 ps window | partition registers 199.9-242.7 ps behind its pin, mean 206 ps (own check and sign-off, R25); top registers 510.9-830.0 ps routed (flow's extracted reading, R29; 845-1,397 in R14), 541.1-804.4 ps with the wide trunk on global-route wires (R30) | R25, R29, R30, R14 | met in the partition; missed at the routed top |
+| clk_core insertion delay | at most 590 ps in one 100 ps window | partition registers 199.9-242.7 ps behind its pin, mean 206 ps (own check and sign-off, R25); top registers 510.9-830.0 ps routed (flow's extracted reading, R29; 845-1,397 in R14), 509.5-762.7 ps with the wide trunk (flow's extracted reading, R30) | R25, R29, R30, R14 | met in the partition; missed at the routed top |
 | divided clocks | at most 710 ps | clk_lnk 222.4-246.7 ps (own check, R25); clk_req 464.2-598.3 ps routed (flow's extracted reading, R29) | R25, R29 | met |
 | skew per domain and at crossings | at most 100 ps | partition clk_core 42.8 ps, crossings 44.8 ps (own check, R25); top clk_core 319.1 ps routed (R29; 552.4 in R14); port registers up to 70.1 ps from the mean (sign-off so_r29, limit 55.6) | R25, R29, so_r29, R14 | met in the partition; missed at the routed top |
 | SLVT share | at most 25% of cells | partition 16.6% (own check, R25); top 7.2% at its tree stage (own check, R22) | R25, R22 | met |
@@ -84,16 +84,17 @@ slow corner with ideal clocks and estimated wires.
 
 - The top's timing and electrical rows. Sign-off on R29 (so_r29) misses
   setup by 1.448 ns at SS on 2,848 endpoints, worst through the return
-  engine's merge select nets (`u_return.pipe2_select[0]` reaches 512 merge
-  cells through a BUFx5 with 23 loads and 851 ps of wire), and slew on 2,017
-  pins on the same nets. Neither the repair at global route nor the ECO stage
+  engine's merge select nets (`u_return.pipe2_select[0]` reaches the 512-bit
+  merge through a BUFx5 with 23 loads, whose wire took 851 ps at global
+  route), and slew on 2,017 pins, worst on the same nets. Neither the repair at global route nor the ECO stage
   ran: with 6,670 endpoints failing by up to 1.4 ns the cause is structural,
   a fanout tree for those selects before the tree stage.
 - The top's clock window. Each routed trunk stage took 80 to 123 ps at SS on
   minimum-width wires (R29), and clk_core registers read 510.9 to 830.0 ps.
   The trunk at 0.16 um on M6 and M7 (R30) reads 509.5 to 762.7 ps routed
-  and extracted (flow's reading), with no sign-off run yet. The trees behind the taps were balanced on the placement estimate, so
-  the window stays far from 100 ps until they are balanced on routed wires.
+  and extracted (flow's reading), with no sign-off run yet. The trees behind
+  the taps were balanced on the placement estimate, so the window stays far
+  from 100 ps until they are balanced on routed wires.
 - The top's IR drop, 1.831% at a trunk buffer standing in port 1's
   buffer-pair channel inside the SRAM band (so_r29).
 - Sign-off's levels check on so_r29 failed because the partition's GDS was
