@@ -52,8 +52,9 @@ synth_inputs = flow/common.mk flow/$(1)/config.mk $(call level_setting,$(1),VERI
 # Flow scripts by the first stage that runs or sources them. A script not listed here counts from
 # the floorplan on, which may rerun more than it needs to but never less.
 scripts_synth = $(wildcard flow/scripts/synth_*.tcl)
-scripts_gp = $(addprefix flow/scripts/,clock_entry.tcl top_regions.tcl top_fence_release.tcl scan_stitch.tcl \
-	scan_trace.tcl supply_connect.tcl)
+scripts_gp = $(addprefix flow/scripts/,clock_entry.tcl scan_stitch.tcl scan_trace.tcl supply_connect.tcl)
+# The top's fences count for the top alone
+scripts_gp_top = $(addprefix flow/scripts/,top_regions.tcl top_fence_release.tcl)
 scripts_place = flow/scripts/resize_limits.tcl flow/scripts/report_place.tcl
 scripts_cts = $(addprefix flow/scripts/,clock_root.tcl clock_trunk.tcl clock_leaf.tcl clock_balance.tcl \
 	clock_report.tcl cts_repair.tcl band_buffers.tcl scan_restitch.tcl report_stage.tcl extraction.tcl)
@@ -62,7 +63,7 @@ scripts_route = flow/scripts/clock_route.tcl flow/scripts/grt_report.tcl
 scripts_eco = flow/scripts/eco_extract.tcl flow/scripts/eco.tcl
 scripts_final = flow/scripts/layer_rc.tcl flow/scripts/scan_chains.tcl
 scripts_views = flow/scripts/abstract.tcl
-scripts_floorplan = $(filter-out $(foreach stage,synth gp place cts route eco final views,$(scripts_$(stage))), \
+scripts_floorplan = $(filter-out $(foreach stage,synth gp gp_top place cts route eco final views,$(scripts_$(stage))), \
 	$(wildcard flow/scripts/*.tcl))
 
 # The top reads the partition's views and, for its scan chains, the partition's chain list
@@ -174,11 +175,12 @@ do-port-route:
 	$(call orfs,npb_port) route
 
 # ECO on the routed database (eco.tcl): reads 5_3_fillcell.odb and writes 5_route.odb, for the
-# levels in ECO_LEVELS. None by default: on R13's partition the stage repaired 2 of 10 slew misses
-# and left 202 router markers that twenty iterations did not clear.
-ECO_LEVELS ?=
+# levels in ECO_LEVELS. The partition is left out: on R13's partition the stage repaired 2 of 10
+# slew misses and left 202 router markers that twenty iterations did not clear. A level's eco.mk,
+# if it has one, holds the stage's settings, so that they count from this stage alone.
+ECO_LEVELS ?= npb_top
 eco_on = $(filter $(1),$(ECO_LEVELS))
-eco_inputs = $(call stamp,$(1),route) $(if $(call eco_on,$(1)),$(scripts_eco))
+eco_inputs = $(call stamp,$(1),route) $(if $(call eco_on,$(1)),$(scripts_eco) $(wildcard flow/$(1)/eco.mk))
 eco_stage = $(if $(call eco_on,$(1)), \
 	$(call run_script,$(1),flow/scripts/eco_extract.tcl,5_4_eco_extract) && \
 	$(call run_script,$(1),flow/scripts/eco.tcl,5_4_eco), \
@@ -244,7 +246,7 @@ do-top-floorplan:
 	$(call run_script,npb_top,flow/scripts/stop_checks.tcl,stop_checks_floorplan,CHECK_ODB=2_floorplan.odb)
 
 top-gp: top-floorplan
-	$(call stage,npb_top,gp,$(call stamp,npb_top,floorplan) $(scripts_gp))
+	$(call stage,npb_top,gp,$(call stamp,npb_top,floorplan) $(scripts_gp) $(scripts_gp_top))
 
 do-top-gp:
 	$(call orfs,npb_top) 3_3_place_gp

@@ -55,10 +55,16 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Placement: steering fenced in the middle of the north band
+# Placement: steering fenced in the middle of the north band, the return engine's control beside it
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
 export STEER_REGION = 60 25
+export RETURN_REGION = 50 25
+
+# The merge select nets reach 512 bit lanes in the band's channels; the repair at placement left
+# BUFx3 and BUFx5 drivers with 46 and 64 loads there, which routed to slews of 1.2 to 1.3 ns (R30)
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_limits.tcl
+export RESIZE_MAX_FANOUT = 24
 
 # GDS: the partitions' layout comes from their routed run; the SRAMs have no GDS in the kit
 export ADDITIONAL_GDS = $(PARTITION_DIR)/../6_final.gds
@@ -109,9 +115,8 @@ export SKIP_GATE_CLONING = 1
 # Views for the level above: the divided clock is dropped from the timing model
 export VIEW_DIVIDED_CLOCK = clk_req
 
-# ECO on the routed database: repair margins in percent, and hold in ps
-export ECO_SLEW_MARGIN = 10
-export ECO_CAP_MARGIN = 10
+# ECO on the routed database, in a file of its own that only the ECO stage counts
+include $(PROJECT_ROOT)/flow/npb_top/eco.mk
 
 # Global route: the trunk's spacing rule, and a report on the route's own parasitics
 # The repair at global route is left out: with global-route parasitics every repeater it inserts
