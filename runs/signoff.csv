@@ -31,12 +31,12 @@ npb_top,core_area_um2,132699
 npb_top,die_area_um2,134309
 npb_top,excepted_endpoints,4724
 npb_top,exceptions,16
-npb_top,hold_slack_ns,-0.299277
+npb_top,hold_slack_ns,-0.26251
 npb_top,max_delays_ns,11.111
 npb_top,multicycles,3
 npb_top,period_ns,1.111
-npb_top,power_mw,103.481
-npb_top,setup_slack_ns,-1.44762
+npb_top,power_mw,146.317
+npb_top,setup_slack_ns,-0.881704
 npb_top,synth_cells,32288
 npb_top,timed_endpoints,51090
-npb_top,wire_length_um,1.39085e+06
+npb_top,wire_length_um,1.41608e+06
