@@ -9,9 +9,11 @@ because a flat netlist simulation or a flat timing run of the block needs
 them. What the block does at its ports is specified in Pleione-NPB interface,
 and its floorplan and clocking in Pleione-NPB specification.
 
-The partition is signed off (run R25, sign-off run so_p25). The block as a whole is not: the
-top's open items are listed at the end of this note with their figures, and
-every figure names the run that made it.
+The partition is signed off (run R25, sign-off run so_p25, and its GDS again
+in so_p26). The block as a whole is not. The latest top, run R30 (commit
+81726ef), is routed and finished, and its sign-off run so_r30 ended in SIGNOFF
+FAIL with four checks open. These open items are listed at the end of this
+note with their figures, and every figure names the run that made it.
 
 Outline and pins
 ----------------
@@ -92,15 +94,12 @@ clock must therefore reach the clk_core pin earlier than the chip's own
 registers that talk to the block, by the block's insertion delay, so that
 both sides see the same edge. The specification asks for every clk_core sink of the block within one 100 ps
 window ending at 590 ps after the pin at SS, and every divided-clock sink
-within 710 ps. On the last routed top the sinks lay between 845 and 1,397 ps
-(run R14), which is one of the open items. The tree was then rebuilt (run
-R20), and the top built on it (run R22) read 557 to 665 ps at its tree stage on
-the check's placement estimate. Routed without repair (run R22c) it read 596
-to 930 ps on extracted wires. The later runs (R24 to R28) have no routed
-reading yet. The Liberty views carry the internal insertion delay in
-their arcs. They are written with propagated clocks, a source latency of 0 and
-no driving cell on the clock pins, so the chip adds only its own tree to the
-pin.
+within 710 ps. On the routed and finished top (run R30) the flow's extracted
+reading puts the clk_core sinks between 509.5 and 762.7 ps at SS, a skew of
+253.2 ps, which is one of the open items. The Liberty views carry the internal
+insertion delay in their arcs. They are written with propagated clocks, a
+source latency of 0 and no driving cell on the clock pins, so the chip adds
+only its own tree to the pin.
 
 Divider sync and phase outputs
 ------------------------------
@@ -247,7 +246,7 @@ because their drops add:
    * - npb_top, from its supply pins to partition and SRAM supply pins
      - 1.5%
      - 10.5 mV
-     - VDD 1.521% (run R17, on the floorplan before R22)
+     - VDD 1.682% (run R30, sign-off run so_r30)
    * - npb_port, from its supply pins to its cells
      - 0.5%
      - 3.5 mV
@@ -255,9 +254,12 @@ because their drops add:
 
 The two shares use the whole 2% between the block's M9 pins and its cells, so
 any drop in the chip's grid above those pins comes on top and must be
-budgeted by the chip. The SRAMs are taken at 5 mW per 256x256 and 2 mW per 256x64. Sign-off
-power at the typical corner was 145.75 mW for the whole block with its
-partitions (run R17).
+budgeted by the chip. The SRAMs are taken at 5 mW per 256x256 and 2 mW per
+256x64. Sign-off power at the typical corner is 146.3 mW for the whole block
+on the testbench's workload run (run R30, sign-off run so_r30). Each of the
+four partitions counts in it at the 10.71 mW of its own sign-off run. Glitch
+power is left out, because the activity comes from a simulation without cell
+delays.
 
 Keep-outs and routing layers
 ----------------------------
@@ -294,8 +296,9 @@ There are 12 chains. Chains 0 to 3 run through the top's own flops, and chains
 4 + 2K and 5 + 2K through partition K. Each chain ends on a buffer before its
 scan_out pin, and a lockup latch (DLLx1_ASAP7_75t_L) is placed where a chain
 passes from one clock branch to another. Every flop is a scan flop. A shift
-simulation through all 12 chains of the routed netlists, 37,809 scan cells,
-found none of its 75,618 probes wrong (run R14).
+simulation through all 12 chains of R30's routed netlist with the partition's
+netlist of run R25, 37,809 scan cells in all, found none of its 75,618 probes
+wrong, and the phase outputs were aligned after div_sync.
 
 Shift mode is test_mode = 1 and scan_en = 1 with clk_core at 10 ns from the
 clk_core pin. scan_en is the test enable of every clock gate, so the dividers
@@ -408,13 +411,14 @@ corner is a session of its own::
 
    make check-handoff LEVEL=npb_port HANDOFF_MODE=func HANDOFF_CORNER=fast
 
-Earlier runs found the partition's crossings parting at
-``clk_core_root_buf/Y`` with 3.7 ps credited (run R10), and the top's
-clk_core to clk_req crossing parting at ``clk_trunk_entry_2_buf/Y`` with
-26.3 ps credited at a slack of -195.5 ps (run R14). Crossings with clk_ring
-are bounded by a maximum delay that ignores clock latency and take no credit.
+The partition's crossings part at ``clk_core_root_buf/Y`` with 3.7 ps
+credited at SS (hand-off report on run R25). The top's crossings between
+clk_core and clk_req part at ``clk_trunk_entry_2_buf/Y``, where the divider's
+branch leaves the trunk, with 16.5 ps credited at SS (hand-off report on run
+R30). Crossings with clk_ring are bounded by a maximum delay that ignores
+clock latency and take no credit.
 
-.. csv-table:: worst crossing paths of the partition (hand-off report, run R25)
+.. csv-table:: worst crossing paths of the partition (hand-off report on run R25)
    :header: level, launch to capture, check, corner, slack ps, parts at, common path ps, 5% OCV ps, credited ps
    :widths: 9, 18, 7, 7, 9, 20, 10, 10, 10
 
@@ -429,17 +433,43 @@ are bounded by a maximum delay that ignores clock latency and take no credit.
 
 The partition's crossings all part at its root buffer, one stage after the
 pin, so the credit is a few ps and the 5% OCV on a 26 ps common path costs no
-more. The top's crossings between clk_core and clk_req have no report from a
-routed database of the present tree: runs R22 and R24 to R28 have not passed global
-route, and the last routed top (run R14) parted them at
-``clk_trunk_entry_2_buf/Y``.
+more.
+
+.. csv-table:: worst crossing paths of the top (hand-off report on run R30)
+   :header: level, launch to capture, check, corner, slack ps, parts at, common path ps, 5% OCV ps, credited ps
+   :widths: 9, 18, 7, 7, 9, 20, 10, 10, 10
+
+   npb_top, clk_core to clk_req, setup, slow, 187.0, ``clk_trunk_entry_2_buf/Y``, 127.6, 11.9, 16.5
+   npb_top, clk_core to clk_req, hold, slow, 343.9, ``clk_trunk_entry_2_buf/Y``, 127.6, 11.9, 16.5
+   npb_top, clk_core to clk_req, setup, fast, 566.9, ``clk_trunk_entry_2_buf/Y``, 96.8, 9.1, 12.2
+   npb_top, clk_core to clk_req, hold, fast, 134.5, ``clk_trunk_entry_2_buf/Y``, 96.8, 9.1, 12.2
+   npb_top, clk_req to clk_core, setup, slow, -74.0, ``clk_trunk_entry_2_buf/Y``, 127.6, 11.9, 16.5
+   npb_top, clk_req to clk_core, hold, slow, 118.3, ``clk_trunk_entry_2_buf/Y``, 127.6, 11.9, 16.5
+   npb_top, clk_req to clk_core, setup, fast, 424.6, ``clk_trunk_entry_2_buf/Y``, 96.8, 9.1, 12.2
+   npb_top, clk_req to clk_core, hold, fast, 21.6, ``clk_trunk_entry_2_buf/Y``, 96.8, 9.1, 12.2
+
+The top's crossings part three buffers after the clk_core pin, so the credit
+covers the first 127.6 ps of each clock path at SS and nothing beyond. The
+clk_req to clk_core setup check misses by 74.0 ps at SS, from
+``u_cmd_ingress.count[0]`` to ``u_steer.g_port[1].select_tag``. Its launch
+clock comes through the divider branch and reaches the clk_req register at
+684.0 ps, while the capturing clk_core register sees its edge at 504.9 ps.
+This path is one of the setup misses under `Open items`_. On the ring side,
+the bound from clk_ring to clk_core misses by 190.2 ps at SS
+(``u_ring_node.ring_out_data[36]`` to ``u_ring_node.response[14]``) and
+passes at FF with 342.3 ps of slack.
 
 Open items
 ----------
 
 These misses stand in the sign-off pending list (``signoff/pending``) with
-their figures. Until they are closed, the views come from the best routed
-databases and the block is not signed off.
+their figures, all from sign-off run so_r30 on run R30, which was routed with
+the clock trunk at 0.16 um on M6 and M7 and had no ECO. Until they are closed,
+the views come from the best routed databases and the block is not signed
+off. The record check of so_r30 failed as well, only because its recorded
+figures were still those of so_r29, and the record has since been updated.
+Run R31, with the return engine's control fenced, is in progress and has no
+figures yet.
 
 .. list-table::
    :header-rows: 1
@@ -448,22 +478,34 @@ databases and the block is not signed off.
    * - item
      - figure
    * - npb_top slack
-     - Setup -1.249 ns at SS on 3,013 of 24,053 endpoints (-0.952 ns at TT,
-       -0.768 ns at FF). Hold -0.369 ns at SS, with 5,899 endpoints failing
-       at FF. Output hold -0.040 ns at FF on 547 ports (ret_stream and
-       lcK_phase). Pulse width -0.386 ns on the u_return.head_slot clock
-       pins. All are from sign-off run R17 on run R14, which was routed
-       without repair at global route.
+     - Setup -0.882 ns at SS in func on 2,007 of 24,489 endpoints (-0.568 ns
+       at TT, -0.374 ns at FF). The worst path runs from
+       u_return.g_port[0].beat_index[4] to beat_index[3], a loop of the
+       return engine's control that crosses the die twice, between port 0's
+       beat counters on the west side and the arbiter in an east channel.
+       The merge selects from u_return.pipe2_select to the output queue come
+       next, at -0.669 ns on 800 endpoints. Hold -0.170 ns at FF in func on
+       1,800 endpoints, worst from u_port2/cb_even_data[11] to
+       u_slot2.even_wdata[11] behind a late clock leaf (796 ps at SS). Hold
+       -0.263 ns at SS in shift on ring_in_data into the ring registers.
    * - npb_top electrical
-     - Slew up to 1.743 ns on 3,946 pins at SS against 0.32 ns, and
-       capacitance up to 199.5 fF on 102 drivers against 92.16 fF (run R17).
+     - Slew up to 1.488 ns at SS against 0.32 ns on 1,984 pins (worst
+       place14567/A and u_return.head_offset[6]/SI), most of them on drivers
+       in the channels of the SRAM band. Capacitance up to 107.6 fF against
+       92.16 fF on 15 pins (place14353/Y). No ECO ran on R30.
    * - npb_top clocks
-     - Clock-pin slew 815 ps at TT against 60 ps on 930 of 9,329 pins. Port
-       registers 0.192 to 0.233 ns from the mean clock arrival against
-       0.056 ns on 551 of 556 (run R17).
+     - Port registers up to 56.4 ps from the mean clock arrival at SS
+       against 55.55 ps, on 2 of 556 (u_return.ret_data[75] at 509.5 ps,
+       mean 565.9 ps). Clock-pin slew 227.2 ps at TT against 60 ps on 38 of
+       9,329 pins (worst scan_lockup_0_1). The flow's extracted reading of
+       R30 puts clk_core between 509.5 and 762.7 ps at SS, a skew of
+       253.2 ps, against one 100 ps window ending at 590 ps.
    * - npb_top ir
-     - VDD static drop 1.521% against 1.5%, under the SRAM band's clock tree
-       at (57.1, 121.8) um (run R17).
-   * - npb_top routing
-     - Two M4 spacing markers where u_slot1.tag_rdata[0] and
-       u_slot3.tag_rdata[0] leave their tag SRAMs' pins (run R17).
+     - VDD static drop 1.682% (11.8 mV) against 1.5% at
+       clk_trunk_hwest_1_buf (175.4, 146.6 um), a trunk buffer in port 1's
+       buffer-pair channel inside the SRAM band.
+
+The project's own flat timing check, on so_r30's netlist of the top with the
+partition's netlist of run R25, gives the same setup slack, -881.7 ps at SS
+and -373.9 ps at FF in func. Its hold slack is -148.9 ps at FF in func and
+-239.4 ps at SS in shift.

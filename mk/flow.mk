@@ -175,10 +175,12 @@ do-port-route:
 	$(call orfs,npb_port) route
 
 # ECO on the routed database (eco.tcl): reads 5_3_fillcell.odb and writes 5_route.odb, for the
-# levels in ECO_LEVELS. The partition is left out: on R13's partition the stage repaired 2 of 10
-# slew misses and left 202 router markers that twenty iterations did not clear. A level's eco.mk,
-# if it has one, holds the stage's settings, so that they count from this stage alone.
-ECO_LEVELS ?= npb_top
+# levels in ECO_LEVELS. None by default. On R13's partition the stage repaired 2 of 10 slew misses
+# and left 202 router markers that twenty iterations did not clear. On R30's top the repair itself
+# took minutes, but rerouting its changes outlasted a full route (R31).
+# A level's eco.mk, if it has one, holds the stage's settings, so that they count from this stage
+# alone.
+ECO_LEVELS ?=
 eco_on = $(filter $(1),$(ECO_LEVELS))
 eco_inputs = $(call stamp,$(1),route) $(if $(call eco_on,$(1)),$(scripts_eco) $(wildcard flow/$(1)/eco.mk))
 eco_stage = $(if $(call eco_on,$(1)), \
