@@ -97,9 +97,9 @@ from -170.4 to -30.7 ps with 2,756 buffers. With the nets of every cell within
 incremental global route had not ended after 1 h 55 min, so it was stopped.
 A second try without hold repair and with only the changed cells' nets
 (``ECO_NEIGHBOUR_UM = 0``) unrouted 1,549 nets and routed them globally in a
-few minutes, but its detailed route began with 22,040 markers and was still
-in its second iteration after 35 minutes when it was stopped, since it held
-24.5 GB and the machine had run R31's detailed route out of memory. The ECO
+few minutes, but its detailed route was still in its first pass after
+35 minutes when it was stopped, since it held 24.5 GB and the machine had run
+R31's detailed route out of memory. The ECO
 stage is therefore off by default again (``ECO_LEVELS``), and its settings
 stay in ``flow/npb_top/eco.mk`` for the next try.
 
