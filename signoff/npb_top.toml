@@ -78,9 +78,9 @@ reason = "ring node handshake: the request (clk_ring) and the acknowledge (clk_c
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.ring_out_data", "u_ring_node.ring_out_valid", "u_ring_node.u_ring_reset.stage3"]
+from = ["u_ring_node.ring_out_data", "u_ring_node.ring_out_valid", "u_ring_node.u_ack_sync.q"]
 to = ["scan_out*"]
-reason = "scan chains end here: the chains are ordered by clock leaf after the tree, so the last cell of a chain can be any ring node register, and it feeds the chain's scan_out port, which only shift mode uses"
+reason = "scan chains end here: the chains are ordered by clock leaf after the tree, so the last cell of a chain can be any ring node register (in R31 also the acknowledge synchronizer's second stage, never its first), and it feeds the chain's scan_out port, which only shift mode uses"
 
 [[crossing]]
 scheme = "qualified"
