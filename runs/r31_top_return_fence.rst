@@ -103,8 +103,54 @@ R31's detailed route out of memory. The ECO
 stage is therefore off by default again (``ECO_LEVELS``), and its settings
 stay in ``flow/npb_top/eco.mk`` for the next try.
 
+Routed and signed off
+---------------------
+
+The detailed route ended with no marker after 4 iterations (restarted from
+the same global route, see below). Sign-off on R31 (so_r31, commit c2beaf8)
+against R30's (so_r30)::
+
+   item                         so_r30 (R30)              so_r31 (R31)
+   setup func SS                -881.7 ps, 2,007 ends     -956.7 ps, 1,158 ends
+   setup TNS func SS            -262.3 ns                 -237.9 ns
+   hold func FF                 -170.4 ps, 1,800 ends     -92.5 ps, 414 ends
+   hold shift SS                -262.5 ps, 715 ends       -219.6 ps, 271 ends
+   slew SS                      1,984 pins, 1.488 ns      1,214 pins, 1.103 ns
+   capacitance SS               15 pins, 107.6 fF         8 pins, 71.6 fF
+   port registers from mean     56.4 ps, 2 of 556         56.3 ps, 2 of 556
+   clock-pin slew TT            227.2 ps, 38 pins         251.5 ps, 14 pins
+   IR drop                      VDD 1.682%                VDD 1.24%, VSS 1.45% (pass)
+   clk_core, flow's extraction  509.5-762.7 ps            444.3-596.8 ps
+
+Every class but the worst setup path improved. The return engine's control
+is no longer among the failing paths above -163 ps. The merge selects now
+hold the worst paths (-956.7 ps to ``u_return.ret_data[424]``), because the
+fanout limit's BUFx2 leaves and the merge's AO22x1 cells drive long wires in
+the band's channels, as the global-route reading showed. R31 is the top's
+best routed database, and the hand-off views and report come from it
+(``handoff_r31_npb_top.txt``).
+
+The crossings group failed once more on a chain end that the new order by
+leaf made (``u_ring_node.u_ack_sync.q``, the synchronizer's second stage, to
+``scan_out[2]``). The chain-end entry now names it in place of
+``u_ring_reset.stage3``, which no chain ends on any more, and the group
+passes (so_x31, commit 7da8351).
+
+.. image:: images/npb_top_final.png
+
+Next
+----
+
+The merge select tree needs sizing that holds once routed: stronger leaves
+than BUFx2 and the first merge level's drivers upsized, judged on
+global-route wires. The scan enable's tree of BUFx2 chains from the same
+fanout limit fails only in the flow's SDC, where scan_en is left free.
+
 Not checked
 -----------
 
 R31's first detailed route was killed by the kernel for lack of memory while
 the ECO trial ran beside it, and was started again from the same global route.
+The route stage was then stamped from its results (``STAGE_ADOPT=1``), as were
+synthesis to the tree stage after the ECO settings moved out of the
+configuration into ``flow/npb_top/eco.mk``, which those stages do not read.

@@ -406,11 +406,22 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
    * - R30
      - 81726ef
      - npb_top
-     - R29 with the trunk's rule at 0.16 um on M6 and M7; routed and finished, no sign-off
-     - -881.7 (extracted; -877.5 on global-route wires)
+     - R29 with the trunk's rule at 0.16 um on M6 and M7; routed and finished, sign-off so_r30
+     - -881.7 (sign-off and flow extracted; -877.5 on global-route wires)
      - -698,859.0
      - -170.4 (FF, extracted)
      - 0 at the 24th iteration
      - 0
      - 7,562
      - r29_top_global_route
+   * - R31
+     - df402ec
+     - npb_top
+     - from synthesis (netlist identical to R28's) with the return engine's control fenced beside steering and a fanout limit of 24 at placement repair; routed and finished, sign-off so_r31
+     - -956.7 (sign-off, SS; -810.5 on global-route wires)
+     - -237,900 (sign-off, 1,158 endpoints)
+     - -92.5 (FF, sign-off)
+     - 0 at the 18th iteration
+     - 0 after 4 iterations
+     - 7,608
+     - r31_top_return_fence

@@ -26,17 +26,17 @@ npb_top,bench_return_rate_pct,97.5
 npb_top,bench_single_stream_rate_pct,50.4
 npb_top,bench_steady_end_ns,10191.8
 npb_top,bench_steady_start_ns,3525.8
-npb_top,cell_area_um2,7120.14
+npb_top,cell_area_um2,7166
 npb_top,core_area_um2,132699
 npb_top,die_area_um2,134309
-npb_top,excepted_endpoints,4724
+npb_top,excepted_endpoints,4716
 npb_top,exceptions,16
-npb_top,hold_slack_ns,-0.26251
+npb_top,hold_slack_ns,-0.219581
 npb_top,max_delays_ns,11.111
 npb_top,multicycles,3
 npb_top,period_ns,1.111
-npb_top,power_mw,146.317
-npb_top,setup_slack_ns,-0.881704
+npb_top,power_mw,145.71
+npb_top,setup_slack_ns,-0.956721
 npb_top,synth_cells,32288
-npb_top,timed_endpoints,51090
-npb_top,wire_length_um,1.41608e+06
+npb_top,timed_endpoints,51134
+npb_top,wire_length_um,1.36443e+06
