@@ -10,10 +10,17 @@ them. What the block does at its ports is specified in Pleione-NPB interface,
 and its floorplan and clocking in Pleione-NPB specification.
 
 The partition is signed off (run R25, sign-off run so_p25, and its GDS again
-in so_p26). The block as a whole is not. The latest top, run R30 (commit
-81726ef), is routed and finished, and its sign-off run so_r30 ended in SIGNOFF
-FAIL with four checks open. These open items are listed at the end of this
-note with their figures, and every figure names the run that made it.
+in so_p26). The block as a whole is not. The best routed top is run R31
+(commit df402ec), in which the return engine's control is fenced beside the
+steering logic and placement repair has a fanout limit. Its sign-off run
+so_r31 (commit c2beaf8) ended in SIGNOFF FAIL with three checks open: slack,
+electrical and clocks. Routing, LVS, IR drop, power, the gate-level testbench
+and mutants pass there, as does the clock-domain crossing check once a
+chain-end entry was fixed in commit 7da8351 (run so_x31). The project's own
+four-state simulation finds no control output unknown after reset, on the RTL
+and on the final netlists of R31 and of the partition. The open items are
+listed at the end of this note with their figures, and every figure names the
+run that made it.
 
 Outline and pins
 ----------------
@@ -94,9 +101,10 @@ clock must therefore reach the clk_core pin earlier than the chip's own
 registers that talk to the block, by the block's insertion delay, so that
 both sides see the same edge. The specification asks for every clk_core sink of the block within one 100 ps
 window ending at 590 ps after the pin at SS, and every divided-clock sink
-within 710 ps. On the routed and finished top (run R30) the flow's extracted
-reading puts the clk_core sinks between 509.5 and 762.7 ps at SS, a skew of
-253.2 ps, which is one of the open items. The Liberty views carry the internal
+within 710 ps. On the routed and finished top (run R31) the flow's extracted
+reading puts the clk_core sinks between 444.3 and 596.8 ps at SS, a skew of
+152.5 ps, which is one of the open items. The clk_req sinks lie between 475.2
+and 547.2 ps, a skew of 72.0 ps. The Liberty views carry the internal
 insertion delay in their arcs. They are written with propagated clocks, a
 source latency of 0 and no driving cell on the clock pins, so the chip adds
 only its own tree to the pin.
@@ -246,7 +254,7 @@ because their drops add:
    * - npb_top, from its supply pins to partition and SRAM supply pins
      - 1.5%
      - 10.5 mV
-     - VDD 1.682% (run R30, sign-off run so_r30)
+     - VDD 1.24%, VSS 1.45% (run R31, sign-off run so_r31)
    * - npb_port, from its supply pins to its cells
      - 0.5%
      - 3.5 mV
@@ -255,8 +263,8 @@ because their drops add:
 The two shares use the whole 2% between the block's M9 pins and its cells, so
 any drop in the chip's grid above those pins comes on top and must be
 budgeted by the chip. The SRAMs are taken at 5 mW per 256x256 and 2 mW per
-256x64. Sign-off power at the typical corner is 146.3 mW for the whole block
-on the testbench's workload run (run R30, sign-off run so_r30). Each of the
+256x64. Sign-off power at the typical corner is 145.7 mW for the whole block
+on the testbench's workload run (run R31, sign-off run so_r31). Each of the
 four partitions counts in it at the 10.71 mW of its own sign-off run. Glitch
 power is left out, because the activity comes from a simulation without cell
 delays.
@@ -298,7 +306,10 @@ scan_out pin, and a lockup latch (DLLx1_ASAP7_75t_L) is placed where a chain
 passes from one clock branch to another. Every flop is a scan flop. A shift
 simulation through all 12 chains of R30's routed netlist with the partition's
 netlist of run R25, 37,809 scan cells in all, found none of its 75,618 probes
-wrong, and the phase outputs were aligned after div_sync.
+wrong, and the phase outputs were aligned after div_sync. The same
+simulation on R31's routed netlist, with the partition's netlist from sign-off
+run so_p26, had not finished when this note was written, so R30's result is
+the latest.
 
 Shift mode is test_mode = 1 and scan_en = 1 with clk_core at 10 ns from the
 clk_core pin. scan_en is the test enable of every clock gate, so the dividers
@@ -414,8 +425,8 @@ corner is a session of its own::
 The partition's crossings part at ``clk_core_root_buf/Y`` with 3.7 ps
 credited at SS (hand-off report on run R25). The top's crossings between
 clk_core and clk_req part at ``clk_trunk_entry_2_buf/Y``, where the divider's
-branch leaves the trunk, with 16.5 ps credited at SS (hand-off report on run
-R30). Crossings with clk_ring are bounded by a maximum delay that ignores
+branch leaves the trunk, with 16.3 ps credited at SS (hand-off report on run
+R31). Crossings with clk_ring are bounded by a maximum delay that ignores
 clock latency and take no credit.
 
 .. csv-table:: worst crossing paths of the partition (hand-off report on run R25)
@@ -435,41 +446,39 @@ The partition's crossings all part at its root buffer, one stage after the
 pin, so the credit is a few ps and the 5% OCV on a 26 ps common path costs no
 more.
 
-.. csv-table:: worst crossing paths of the top (hand-off report on run R30)
+.. csv-table:: worst crossing paths of the top (hand-off report on run R31)
    :header: level, launch to capture, check, corner, slack ps, parts at, common path ps, 5% OCV ps, credited ps
    :widths: 9, 18, 7, 7, 9, 20, 10, 10, 10
 
-   npb_top, clk_core to clk_req, setup, slow, 187.0, ``clk_trunk_entry_2_buf/Y``, 127.6, 11.9, 16.5
-   npb_top, clk_core to clk_req, hold, slow, 343.9, ``clk_trunk_entry_2_buf/Y``, 127.6, 11.9, 16.5
-   npb_top, clk_core to clk_req, setup, fast, 566.9, ``clk_trunk_entry_2_buf/Y``, 96.8, 9.1, 12.2
-   npb_top, clk_core to clk_req, hold, fast, 134.5, ``clk_trunk_entry_2_buf/Y``, 96.8, 9.1, 12.2
-   npb_top, clk_req to clk_core, setup, slow, -74.0, ``clk_trunk_entry_2_buf/Y``, 127.6, 11.9, 16.5
-   npb_top, clk_req to clk_core, hold, slow, 118.3, ``clk_trunk_entry_2_buf/Y``, 127.6, 11.9, 16.5
-   npb_top, clk_req to clk_core, setup, fast, 424.6, ``clk_trunk_entry_2_buf/Y``, 96.8, 9.1, 12.2
-   npb_top, clk_req to clk_core, hold, fast, 21.6, ``clk_trunk_entry_2_buf/Y``, 96.8, 9.1, 12.2
+   npb_top, clk_core to clk_req, setup, slow, 184.0, ``clk_trunk_entry_2_buf/Y``, 127.0, 11.9, 16.3
+   npb_top, clk_core to clk_req, hold, slow, 215.7, ``clk_trunk_entry_2_buf/Y``, 127.0, 11.9, 16.3
+   npb_top, clk_core to clk_req, setup, fast, 623.4, ``clk_trunk_entry_2_buf/Y``, 95.9, 9.0, 11.9
+   npb_top, clk_core to clk_req, hold, fast, 82.5, ``clk_trunk_entry_2_buf/Y``, 95.9, 9.0, 11.9
+   npb_top, clk_req to clk_core, setup, slow, -78.0, ``clk_trunk_entry_2_buf/Y``, 127.0, 11.9, 16.3
+   npb_top, clk_req to clk_core, hold, slow, 152.2, ``clk_trunk_entry_2_buf/Y``, 127.0, 11.9, 16.3
+   npb_top, clk_req to clk_core, setup, fast, 429.1, ``clk_trunk_entry_2_buf/Y``, 95.9, 9.0, 11.9
+   npb_top, clk_req to clk_core, hold, fast, 42.6, ``clk_trunk_entry_2_buf/Y``, 95.9, 9.0, 11.9
 
 The top's crossings part three buffers after the clk_core pin, so the credit
-covers the first 127.6 ps of each clock path at SS and nothing beyond. The
-clk_req to clk_core setup check misses by 74.0 ps at SS, from
-``u_cmd_ingress.count[0]`` to ``u_steer.g_port[1].select_tag``. Its launch
-clock comes through the divider branch and reaches the clk_req register at
-684.0 ps, while the capturing clk_core register sees its edge at 504.9 ps.
-This path is one of the setup misses under `Open items`_. On the ring side,
-the bound from clk_ring to clk_core misses by 190.2 ps at SS
-(``u_ring_node.ring_out_data[36]`` to ``u_ring_node.response[14]``) and
-passes at FF with 342.3 ps of slack.
+covers the first 127.0 ps of each clock path at SS and nothing beyond. The
+clk_req to clk_core setup check misses by 78.0 ps at SS, from
+``u_cmd_ingress.u_req_reset.stage3`` to ``u_steer.g_port[1].select_slot``.
+Its launch clock comes through the divider branch and reaches the clk_req
+register at 656.9 ps, while the capturing clk_core register sees its edge at
+461.8 ps. This path is one of the setup misses under `Open items`_. On the
+ring side, the bound from clk_ring to clk_core misses by 274.6 ps at SS
+(``u_ring_node.ring_out_data[37]`` to ``u_ring_node.response[0]``) and passes
+at FF with 226.9 ps of slack.
 
 Open items
 ----------
 
 These misses stand in the sign-off pending list (``signoff/pending``) with
-their figures, all from sign-off run so_r30 on run R30, which was routed with
-the clock trunk at 0.16 um on M6 and M7 and had no ECO. Until they are closed,
-the views come from the best routed databases and the block is not signed
-off. The record check of so_r30 failed as well, only because its recorded
-figures were still those of so_r29, and the record has since been updated.
-Run R31, with the return engine's control fenced, is in progress and has no
-figures yet.
+their figures, all from sign-off run so_r31 on run R31, which was routed with
+the return engine's control fenced and a fanout limit at placement repair,
+and had no ECO. Until they are closed, the views come from the best routed
+databases and the block is not signed off. Static IR drop, open on R30 at
+1.682% on VDD, now passes.
 
 .. list-table::
    :header-rows: 1
@@ -478,34 +487,54 @@ figures yet.
    * - item
      - figure
    * - npb_top slack
-     - Setup -0.882 ns at SS in func on 2,007 of 24,489 endpoints (-0.568 ns
-       at TT, -0.374 ns at FF). The worst path runs from
-       u_return.g_port[0].beat_index[4] to beat_index[3], a loop of the
-       return engine's control that crosses the die twice, between port 0's
-       beat counters on the west side and the arbiter in an east channel.
-       The merge selects from u_return.pipe2_select to the output queue come
-       next, at -0.669 ns on 800 endpoints. Hold -0.170 ns at FF in func on
-       1,800 endpoints, worst from u_port2/cb_even_data[11] to
-       u_slot2.even_wdata[11] behind a late clock leaf (796 ps at SS). Hold
-       -0.263 ns at SS in shift on ring_in_data into the ring registers.
+     - Setup -0.957 ns at SS in func on 1,158 of 24,511 endpoints (-0.486 ns
+       at TT, -0.285 ns at FF), against -0.882 ns on 2,007 endpoints in R30.
+       The worst path runs from u_return.pipe2_select[1] to
+       u_return.ret_data[424] through the merge selects' fanout tree, whose
+       BUFx2 leaves carry 19 and 24 loads and whose first-level AO22x1 drives
+       41 fF of wire. Hold -0.092 ns at FF in func on 414 endpoints, worst
+       from u_port1/tt_wr_tag[0] to u_slot1.g_odd.tt_wr_tag_q[0], where
+       partition outputs reach slot store registers on late leaves of the
+       SRAM band. Hold -0.220 ns at SS in shift on ring_in_data into the ring
+       registers (271 endpoints).
    * - npb_top electrical
-     - Slew up to 1.488 ns at SS against 0.32 ns on 1,984 pins (worst
-       place14567/A and u_return.head_offset[6]/SI), most of them on drivers
-       in the channels of the SRAM band. Capacitance up to 107.6 fF against
-       92.16 fF on 15 pins (place14353/Y). No ECO ran on R30.
+     - Slew up to 1.103 ns at SS against 0.32 ns on 1,214 pins (worst
+       fanout16747/A, on the merge selects' tree). Capacitance up to 71.6 fF
+       against 46.08 fF on 8 pins, the slot store's SDFHx1 outputs (worst
+       u_slot1.even_write_data[47]/QN). No ECO ran on R31.
    * - npb_top clocks
-     - Port registers up to 56.4 ps from the mean clock arrival at SS
-       against 55.55 ps, on 2 of 556 (u_return.ret_data[75] at 509.5 ps,
-       mean 565.9 ps). Clock-pin slew 227.2 ps at TT against 60 ps on 38 of
-       9,329 pins (worst scan_lockup_0_1). The flow's extracted reading of
-       R30 puts clk_core between 509.5 and 762.7 ps at SS, a skew of
-       253.2 ps, against one 100 ps window ending at 590 ps.
-   * - npb_top ir
-     - VDD static drop 1.682% (11.8 mV) against 1.5% at
-       clk_trunk_hwest_1_buf (175.4, 146.6 um), a trunk buffer in port 1's
-       buffer-pair channel inside the SRAM band.
+     - Port registers up to 56.3 ps from the mean clock arrival at SS
+       against 55.55 ps, on 2 of 556 (u_return.ret_data[130] at 451.8 ps,
+       mean 508.1 ps). Clock-pin slew 251.5 ps at TT against 60 ps on 14 of
+       9,329 pins (worst u_cmd_ingress.read_ptr[1]). The flow's extracted
+       reading of R31 puts clk_core between 444.3 and 596.8 ps at SS, a skew
+       of 152.5 ps (509.5 to 762.7 ps on R30), against one 100 ps window
+       ending at 590 ps.
 
-The project's own flat timing check, on so_r30's netlist of the top with the
-partition's netlist of run R25, gives the same setup slack, -881.7 ps at SS
-and -373.9 ps at FF in func. Its hold slack is -148.9 ps at FF in func and
--239.4 ps at SS in shift.
+The project's own flat timing check reads so_r31's netlist of the top with
+the partition's netlist from sign-off run so_p26. Its setup slack in func
+is the same as sign-off's.
+
+.. list-table:: flat timing check on so_r31's netlist
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup ps
+     - hold ps
+   * - func
+     - slow
+     - -956.7
+     - -39.0
+   * - func
+     - fast
+     - -284.5
+     - -77.2
+   * - shift
+     - slow
+     - 4,812.5
+     - -221.0
+   * - shift
+     - fast
+     - 4,881.9
+     - -139.6
