@@ -48,9 +48,9 @@ slow corner with ideal clocks and estimated wires.
 | steering choice and reservation | two clk_core cycles | asserted in the RTL on every run | bench, so_p25 | met on RTL |
 | setup at SS, 5% OCV | no negative slack | partition +13.0 ps (sign-off so_p25 on R25); top -957 ps, 1,158 endpoints, all but a few through the return engine's merge selects (sign-off so_r31 on R31; R30 -882 ps on 2,007 in so_r30) | so_p25 at 2704b6a; so_r31 at c2beaf8 on R31 (df402ec); so_r30 at 11eb349 | met in the partition; missed at the top |
 | hold at SS and FF | no negative slack | partition +6.1 ps (sign-off so_p25); top -92 ps at FF in func (414 endpoints) and -220 ps at SS in shift on the ring inputs (sign-off so_r31; R30 -170 ps on 1,800) | so_p25, so_r31, so_r30 | met in the partition; missed at the top |
-| clk_core insertion delay | at most 590 ps in one 100 ps window | partition registers 199.9-242.7 ps behind its pin, mean 206 ps (own check and sign-off, R25); top registers 444.3-596.8 ps routed (flow's extracted reading, R31; 509.5-762.7 in R30, 845-1,397 in R14) | R25, R31, R30, R14 | met in the partition; missed at the routed top |
-| divided clocks | at most 710 ps | clk_lnk 222.4-246.7 ps (own check, R25); clk_req 475.2-547.2 ps routed (flow's extracted reading, R31) | R25, R31 | met |
-| skew per domain and at crossings | at most 100 ps | partition clk_core 42.8 ps, crossings 44.8 ps (own check, R25); top clk_core 152.5 ps routed (R31; 253.2 in R30, 552.4 in R14), clk_req 72.0 ps; port registers up to 56.3 ps from the mean on 2 of 556 (sign-off so_r31, limit 55.6) | R25, R31, so_r31, R14 | met in the partition; missed at the routed top |
+| clk_core insertion delay | at most 590 ps in one 100 ps window | partition registers 199.9-242.7 ps behind its pin, mean 206 ps (own check and sign-off, R25); top registers 474.1-641.5 ps and SRAM clock pins 521.3-577.0 ps routed (own clock check at SS on R31's extraction; the flow's two-corner reading gives 444.3-596.8, and 509.5-762.7 in R30, 845-1,397 in R14) | R25, R31, R30, R14 | met in the partition; missed at the routed top |
+| divided clocks | at most 710 ps | clk_lnk 222.4-246.7 ps (own check, R25); clk_req 581.6-657.2 ps routed (own clock check at SS, R31) | R25, R31 | met |
+| skew per domain and at crossings | at most 100 ps | partition clk_core 42.8 ps, crossings 44.8 ps (own check, R25); top clk_core 167.5 ps routed and clk_core to clk_req up to 131.7 ps at crossings (own clock check, R31; 253.2 ps in R30 and 552.4 in R14 on the flow's reading); port registers up to 56.3 ps from the mean on 2 of 556 (sign-off so_r31, limit 55.6) | R25, R31, so_r31, R14 | met in the partition; missed at the routed top |
 | SLVT share | at most 25% of cells | partition 16.6% (own check, R25); top 7.2% at its tree stage (own check, R22) | R25, R22 | met |
 | utilization | 58% partition, 52% top | 54.9%, 50.0% at placement (5% kept for the tree and repair) | R18, R22 | met at placement |
 | channels | at most 12 um | checked by `make port-plan-check` and `top-plan-check` | R02, CI | met at placement |
@@ -77,8 +77,9 @@ slow corner with ideal clocks and estimated wires.
   ECO stage on the routed database repaired R30's slew and hold in two
   minutes, but rerouting its changes outlasted a full route, so it is off by
   default (`ECO_LEVELS`, R31's record).
-- The top's clock window: 444.3 to 596.8 ps at SS (R31, flow's extracted
-  reading) against one 100 ps window ending at 590 ps, two port registers
+- The top's clock window: registers at 474.1 to 641.5 ps at SS (R31, own
+  clock check on extracted wires) against one 100 ps window ending at 590 ps,
+  crossing registers of clk_core and clk_req up to 131.7 ps apart, two port registers
   0.8 ps over their tolerance of the mean, and clock-pin slew of 251.5 ps on
   14 pins.
 - Own checks on R31's netlists (`make checks` against so_r31 and the
