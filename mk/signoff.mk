@@ -5,12 +5,15 @@ SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff signoff-port signoff-top
 
-signoff: port-views top-views
+# Two jobs, so that the partition is signed off while the top is built on its views
+signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-port || failed=1; \
-	$(MAKE) --no-print-directory signoff-top || failed=1; \
+	$(MAKE) --no-print-directory -j2 -k signoff-port signoff-top || failed=1; \
 	$(MAKE) --no-print-directory -k checks || failed=1; \
 	[ $$failed -eq 0 ]
+
+signoff-port: port-views
+signoff-top: top-views
 
 # Only SIGNOFF PASS counts; OPEN (every miss pending) still fails this target
 signoff-port signoff-top: signoff-%:
