@@ -13,7 +13,9 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQ*_ASAP7* SDFL*
 
 flow_dir = $(abspath $(FLOW_BUILD)/$(1))
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS's own targets run one at a time: under make -j its floorplan asks for a file that only
+# another of its rules makes as a side result
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	PROJECT_ROOT=$(CURDIR) \
 	WORK_HOME=$(call flow_dir,$(1)) \
