@@ -9,18 +9,17 @@ because a flat netlist simulation or a flat timing run of the block needs
 them. What the block does at its ports is specified in Pleione-NPB interface,
 and its floorplan and clocking in Pleione-NPB specification.
 
-The partition is signed off (run R25, sign-off run so_p25, and its GDS again
-in so_p26). The block as a whole is not. The best routed top is run R31
-(commit df402ec), in which the return engine's control is fenced beside the
-steering logic and placement repair has a fanout limit. Its sign-off run
-so_r31 (commit c2beaf8) ended in SIGNOFF FAIL with three checks open: slack,
-electrical and clocks. Routing, LVS, IR drop, power, the gate-level testbench
-and mutants pass there, as does the clock-domain crossing check once a
-chain-end entry was fixed in commit 7da8351 (run so_x31). The project's own
-four-state simulation finds no control output unknown after reset, on the RTL
-and on the final netlists of R31 and of the partition. The open items are
-listed at the end of this note with their figures, and every figure names the
-run that made it.
+The views and figures in this note are those of release 1.0: one
+``make signoff`` from a clean checkout at commit c42a93c (run R32, sign-off
+runs so_r32). That run rebuilt both levels from synthesis and reproduced the
+kept runs to the last digit, the partition as run R25 and the top as run R31,
+so the figures below that name R25, so_p25, R31 or so_r31 hold for the
+release too. The partition is signed off (SIGNOFF PASS). The block as a whole
+is not: the top ends SIGNOFF OPEN with three checks open (slack, electrical
+and clocks), each listed in the pending file of the sign-off configuration.
+Routing, DRC, LVS, IR drop, power, crossings, equivalence, the gate-level
+testbench and mutants pass. The open items are listed at the end of this note
+with their figures, and every figure names the run that made it.
 
 Outline and pins
 ----------------
@@ -304,12 +303,9 @@ There are 12 chains. Chains 0 to 3 run through the top's own flops, and chains
 4 + 2K and 5 + 2K through partition K. Each chain ends on a buffer before its
 scan_out pin, and a lockup latch (DLLx1_ASAP7_75t_L) is placed where a chain
 passes from one clock branch to another. Every flop is a scan flop. A shift
-simulation through all 12 chains of R30's routed netlist with the partition's
-netlist of run R25, 37,809 scan cells in all, found none of its 75,618 probes
-wrong, and the phase outputs were aligned after div_sync. The same
-simulation on R31's routed netlist, with the partition's netlist from sign-off
-run so_p26, had not finished when this note was written, so R30's result is
-the latest.
+simulation through all 12 chains of the release's netlists (run R32,
+so_r32), 37,809 scan cells in all, found none of its 75,618 probes wrong,
+and the phase outputs were aligned after div_sync.
 
 Shift mode is test_mode = 1 and scan_en = 1 with clk_core at 10 ns from the
 clk_core pin. scan_en is the test enable of every clock gate, so the dividers

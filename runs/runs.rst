@@ -425,3 +425,14 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
      - 0 after 4 iterations
      - 7,608
      - r31_top_return_fence
+   * - R32
+     - c42a93c
+     - npb_port, npb_top
+     - release 1.0: `make signoff` in a clean checkout with an empty build, both levels from synthesis; sign-off so_r32 (partition SIGNOFF PASS, top SIGNOFF OPEN); every figure equal to R25's and R31's
+     - partition +13.0, top -956.7 (sign-off, SS; -810.5 on global-route wires)
+     - top -237,900 (sign-off, 1,158 endpoints)
+     - partition +6.1, top -92.5 (FF, sign-off)
+     - 0 at the 18th iteration
+     - 0
+     - partition 5,090, top 7,166 (sign-off)
+     - README, Release 1.0

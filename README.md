@@ -11,22 +11,21 @@ clock.
 
 ![npb_top routed, cells coloured by unit](runs/images/npb_top_final.png)
 
-`npb_top` after routing (run R31, commit df402ec): the four partitions along
+`npb_top` after routing (run R31, commit df402ec, the same layout as the release run R32): the four partitions along
 the south edge, the twelve SRAMs above them (grey), each port's slot store in
 the SRAM channels, and steering (gold) with the return engine's control
 (lavender) beside it, just north of the band.
 
-**Status: not signed off.** The partition is signed off: run R25 ends
-SIGNOFF PASS in both modes at every corner (sign-off run so_p25, commit
-2704b6a, and its GDS again in so_p26). The top is not. Its best routed
-database is run R31 (commit df402ec), routed with no marker. Sign-off on it
-(so_r31) passes routing, DRC, LVS, IR drop, power, crossings (with the
-chain-end entry of commit 7da8351, run so_x31) and the gate-level bench, and
-misses setup by 0.957 ns, hold by 0.092 ns, slew and capacitance, two port
-registers' skew and clock-pin slew, as `signoff/pending` lists. Fencing the
-return engine's control (R31) closed the loop that set R30's worst path, and
-the return engine's merge select nets now carry nearly all of the setup miss.
-The hand-off views and report come from R31.
+**Status: not signed off.** Release 1.0 (below) is the first `make signoff`
+from a clean checkout with the top's present clock tree: run R32 at commit
+c42a93c. It ends SIGNOFF PASS at the partition and SIGNOFF OPEN at the top,
+whose every miss is listed in `signoff/pending`. R32 rebuilt both levels from
+synthesis and reproduced the kept runs exactly: the partition's sign-off
+figures equal so_p25's (run R25) and the top's equal so_r31's (run R31), so
+the tables below name R32 for both. The top passes routing, DRC, LVS, IR
+drop, power, crossings, equivalence and the gate-level bench, and misses
+setup by 0.957 ns, hold by 0.092 ns at FF and 0.220 ns in shift, slew and
+capacitance, two port registers' skew and clock-pin slew.
 
 ## RTL freeze
 
@@ -36,61 +35,84 @@ checked in CI from this commit on. No RTL file has changed since.
 
 ## Targets and measured results
 
-Figures come from the runs named, at the commit given. Sign-off figures are
-from `signoff run` on the named run's database; placement figures are at the
+Figures come from the runs named, at the commit given. so_r32 is `signoff
+run` on both levels in the release run R32 (commit c42a93c); earlier runs are
+named where a figure comes from them. Sign-off figures are from `signoff run`
+on the named run's database; placement figures are at the
 slow corner with ideal clocks and estimated wires.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| return rate, four links at full rate | at least 95 beats per 100 clk_core cycles | 97.5 | sign-off bench, so_p25, 2704b6a | met on RTL |
-| single-stream rate | stated as 50 beats per 100 cycles | 50.4 | sign-off bench, so_p25, 2704b6a | met on RTL |
-| returned credit counts in a decision | within 8 clk_core cycles | 6 measured, 7 worst case in the model | sign-off bench so_p25; make model, 7c15a15 | met on RTL |
-| steering choice and reservation | two clk_core cycles | asserted in the RTL on every run | bench, so_p25 | met on RTL |
-| setup at SS, 5% OCV | no negative slack | partition +13.0 ps (sign-off so_p25 on R25); top -957 ps, 1,158 endpoints, all but a few through the return engine's merge selects (sign-off so_r31 on R31; R30 -882 ps on 2,007 in so_r30) | so_p25 at 2704b6a; so_r31 at c2beaf8 on R31 (df402ec); so_r30 at 11eb349 | met in the partition; missed at the top |
-| hold at SS and FF | no negative slack | partition +6.1 ps (sign-off so_p25); top -92 ps at FF in func (414 endpoints) and -220 ps at SS in shift on the ring inputs (sign-off so_r31; R30 -170 ps on 1,800) | so_p25, so_r31, so_r30 | met in the partition; missed at the top |
+| return rate, four links at full rate | at least 95 beats per 100 clk_core cycles | 97.5 | sign-off bench, so_r32, c42a93c | met on RTL |
+| single-stream rate | stated as 50 beats per 100 cycles | 50.4 | sign-off bench, so_r32, c42a93c | met on RTL |
+| returned credit counts in a decision | within 8 clk_core cycles | 6 measured, 7 worst case in the model | sign-off bench so_r32; make model, 7c15a15 | met on RTL |
+| steering choice and reservation | two clk_core cycles | asserted in the RTL on every run | bench, so_r32 | met on RTL |
+| setup at SS, 5% OCV | no negative slack | partition +13.0 ps (sign-off so_r32, as so_p25 on R25); top -957 ps, 1,158 endpoints, all but a few through the return engine's merge selects (sign-off so_r32, as so_r31 on R31; R30 -882 ps on 2,007 in so_r30) | so_r32 at c42a93c (release run R32); so_r30 at 11eb349 | met in the partition; missed at the top |
+| hold at SS and FF | no negative slack | partition +6.1 ps (sign-off so_r32); top -92 ps at FF in func (414 endpoints) and -220 ps at SS in shift on the ring inputs (sign-off so_r32; R30 -170 ps on 1,800) | so_r32, so_r30 | met in the partition; missed at the top |
 | clk_core insertion delay | at most 590 ps in one 100 ps window | partition registers 199.9-242.7 ps behind its pin, mean 206 ps (own check and sign-off, R25); top registers 474.1-641.5 ps and SRAM clock pins 521.3-577.0 ps routed (own clock check at SS on R31's extraction; the flow's two-corner reading gives 444.3-596.8, and 509.5-762.7 in R30, 845-1,397 in R14) | R25, R31, R30, R14 | met in the partition; missed at the routed top |
 | divided clocks | at most 710 ps | clk_lnk 222.4-246.7 ps (own check, R25); clk_req 581.6-657.2 ps routed (own clock check at SS, R31) | R25, R31 | met |
-| skew per domain and at crossings | at most 100 ps | partition clk_core 42.8 ps, crossings 44.8 ps (own check, R25); top clk_core 167.5 ps routed and clk_core to clk_req up to 131.7 ps at crossings (own clock check, R31; 253.2 ps in R30 and 552.4 in R14 on the flow's reading); port registers up to 56.3 ps from the mean on 2 of 556 (sign-off so_r31, limit 55.6) | R25, R31, so_r31, R14 | met in the partition; missed at the routed top |
+| skew per domain and at crossings | at most 100 ps | partition clk_core 42.8 ps, crossings 44.8 ps (own check, R25); top clk_core 167.5 ps routed and clk_core to clk_req up to 131.7 ps at crossings (own clock check, R31; 253.2 ps in R30 and 552.4 in R14 on the flow's reading); port registers up to 56.3 ps from the mean on 2 of 556 (sign-off so_r32, limit 55.6) | R25, R31, so_r32, R14 | met in the partition; missed at the routed top |
 | SLVT share | at most 25% of cells | partition 16.6% (own check, R25); top 7.2% at its tree stage (own check, R22) | R25, R22 | met |
 | utilization | 58% partition, 52% top | 54.9%, 50.0% at placement (5% kept for the tree and repair) | R18, R22 | met at placement |
 | channels | at most 12 um | checked by `make port-plan-check` and `top-plan-check` | R02, CI | met at placement |
-| power | (reported) | partition 10.71 mW (sign-off power, typical corner, so_p25); top 145.7 mW with its four partitions at 10.71 mW each (so_r31; 146.3 in so_r30) | so_p25, so_r31 | reported |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.27% (sign-off ir, so_p25); top VDD 1.24%, VSS 1.45% (sign-off ir, so_r31; R30 VDD 1.682%) | so_p25, so_r31 | met |
-| routing and layout | no markers, DRC and LVS clean | partition: 0 router markers, sign-off routing, drc, lvs pass (so_p25); top: 0 router markers after 4 iterations, sign-off routing, drc and lvs pass (so_r31) | so_p25, so_r31 | met |
+| power | (reported) | partition 10.71 mW (sign-off power, typical corner, so_r32); top 145.7 mW with its four partitions at 10.71 mW each (so_r32; 146.3 in so_r30) | so_r32 | reported |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.27% (sign-off ir, so_r32); top VDD 1.24%, VSS 1.45% (sign-off ir, so_r32; R30 VDD 1.682%) | so_r32 | met |
+| routing and layout | no markers, DRC and LVS clean | partition: 0 router markers, sign-off routing, drc, lvs pass (so_r32); top: 0 router markers after 4 iterations, sign-off routing, drc and lvs pass (so_r32) | so_r32 | met |
 | cells | about 22,000 a partition, 15,000 at the top | 29,565 and 29,461 at synthesis; 34,746 in the routed partition (R25) | R01, R25 | over the estimates, explained in R01 |
-| mutants | 85% of 30, 70% of 20 in control logic | partition 28 of 30, 20 of 20 (so_p25); top 29 of 30, 19 of 20; the four survivors proved equivalent (R19, proofs rerun at 2704b6a) | R16, R19, so_p25 | met |
-| coverage | 90% of lines and branches | passed (3 of 3 items) | so_p25, CI | met |
-| gate-level simulation | every bench run on both netlists, random starts | partition 24 of 24 (so_p25); top 24 of 24 (so_r31) | so_p25, so_r31 | met |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 28 of 30, 20 of 20 (so_r32); top 29 of 30, 19 of 20; the four survivors proved equivalent (R19, proofs rerun at 2704b6a) | R16, R19, so_r32 | met |
+| coverage | 90% of lines and branches | passed (3 of 3 items) | so_r32, CI | met |
+| gate-level simulation | every bench run on both netlists, random starts | partition 24 of 24 (so_r32); top 24 of 24 (so_r32) | so_r32 | met |
+
+## Release 1.0
+
+Release 1.0 was made on 2026-12-24 from commit c42a93c by one `make signoff`
+in a clean checkout with an empty `build/` (run R32, sign-off runs so_r32 for
+both levels). It holds the RTL, testbench, constraints, flow, sign-off
+configuration and documents of that commit, and the results that they
+rebuild: both levels to GDS, the sign-off runs, the hand-off report and the
+project's own checks, and the hand-off views, which `make views` then wrote
+from the same build. No result is committed.
+
+| level | verdict | open items |
+|---|---|---|
+| npb_port | SIGNOFF PASS, 27 checks passed | none |
+| npb_top | SIGNOFF OPEN, 26 checks passed | slack, electrical and clocks, each listed in `signoff/pending` |
+
+The release is not signed off, because the top misses setup, hold, slew,
+capacitance, port skew and clock-pin slew (the table above). The release
+run's figures equal those of the kept runs R25 and R31 to the last digit, so
+the run records of R25 and R31 describe its layout.
 
 ## What is open
 
-- The top's setup. Sign-off on R31 (so_r31) misses by 0.957 ns at SS on
-  1,158 endpoints, and all but a few start at `u_return.pipe2_select`. Their
-  tree is an INVx4 and a BUFx5, then BUFx2 leaves that the fanout limit's
+- The top's setup. The release (so_r32) misses by 0.957 ns at SS on 1,158
+  endpoints, and all but a few start at `u_return.pipe2_select`. Each of
+  those four registers drives 512 bit lanes through one buffer tree across
+  the band, an INVx4 and a BUFx5, then BUFx2 leaves that the fanout limit's
   repair built with 19 and 24 loads, and a first-level AO22x1 of the merge
-  driving 41 fF of wire (R31's record). The fanout limit took R30's slew
-  misses from 1,984 to 1,214 pins but put weak leaves on these nets. The next
-  try sizes that tree at the tree stage or on global-route wires.
+  drives 41 fF of wire (R31's record). The next try copies the select among
+  its lanes and repairs on global-route wires.
 - The top's hold (-92 ps at FF on 414 endpoints, partition outputs into slot
   store registers on late band leaves, and -220 ps at SS in shift on the ring
   inputs), slew on 1,214 pins and capacitance on 8 slot store outputs. The
   ECO stage on the routed database repaired R30's slew and hold in two
   minutes, but rerouting its changes outlasted a full route, so it is off by
   default (`ECO_LEVELS`, R31's record).
-- The top's clock window: registers at 474.1 to 641.5 ps at SS (R31, own
-  clock check on extracted wires) against one 100 ps window ending at 590 ps,
+- The top's clock window: registers at 474.1 to 641.5 ps at SS (R32 as R31,
+  own clock check on extracted wires) against one 100 ps window ending at 590 ps,
   crossing registers of clk_core and clk_req up to 131.7 ps apart, two port registers
   0.8 ps over their tolerance of the mean, and clock-pin slew of 251.5 ps on
   14 pins.
-- Own checks on R31's netlists (`make checks` against so_r31 and the
-  partition's so_p26): four-state outputs pass on the RTL and both netlists,
-  the hand-off report is written, and flat timing fails as the top does
-  (func slow setup -956.7 ps, hold -39.0 ps; func fast setup -284.5 ps, hold
-  -77.2 ps; shift slow hold -221.0 ps; shift fast hold -139.6 ps).
-- No `make signoff` from a clean checkout has run since the top's tree was
-  rebuilt. The figures above come from the kept build, whose stages are
-  stamped by content, and from `signoff run` on each level's database.
-  Release 1.0 waits for that run.
+- The project's own checks in the release run (`make checks` on so_r32's
+  netlists): four-state outputs pass on the RTL and both netlists, scan shift
+  passes through every chain at both levels (12 chains and 75,618 probes at
+  the top), SLVT is 16.6% of the partition's cells and 7.8% of the top's, the
+  partition's clock check passes and the top's misses as above, and the
+  hand-off report is written (the same tables as R25's and R31's). Flat
+  timing fails as the top does (func slow setup -956.7 ps, hold -39.0 ps;
+  func fast setup -284.5 ps, hold -77.2 ps; shift slow hold -221.0 ps; shift
+  fast hold -139.6 ps). `make signoff` therefore ends in an error, as it must
+  until both levels pass.
 - Mutant survivors: the partition's 8 and 13 and the top's 15 (a buffer write
   on port 3) and 107 (a tag lookup on port 2 during core reset) are proved
   equivalent (R19), the top's and one of the partition's with div_sync held low
