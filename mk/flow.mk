@@ -56,12 +56,12 @@ synth_inputs = flow/common.mk flow/$(1)/config.mk $(call level_setting,$(1),VERI
 scripts_synth = $(wildcard flow/scripts/synth_*.tcl)
 scripts_gp = $(addprefix flow/scripts/,clock_entry.tcl scan_stitch.tcl scan_trace.tcl supply_connect.tcl)
 # The top's fences count for the top alone
-scripts_gp_top = $(addprefix flow/scripts/,top_regions.tcl top_fence_release.tcl)
+scripts_gp_top = $(addprefix flow/scripts/,top_regions.tcl top_fence_release.tcl select_clone.tcl)
 scripts_place = flow/scripts/resize_limits.tcl flow/scripts/report_place.tcl
 scripts_cts = $(addprefix flow/scripts/,clock_root.tcl clock_trunk.tcl clock_leaf.tcl clock_balance.tcl \
 	clock_report.tcl cts_repair.tcl band_buffers.tcl scan_restitch.tcl report_stage.tcl extraction.tcl)
 # Only the top's global route runs these two
-scripts_route = flow/scripts/clock_route.tcl flow/scripts/grt_report.tcl
+scripts_route = flow/scripts/clock_route.tcl flow/scripts/grt_report.tcl flow/scripts/grt_repair.tcl
 scripts_eco = flow/scripts/eco_extract.tcl flow/scripts/eco.tcl
 scripts_final = flow/scripts/layer_rc.tcl flow/scripts/scan_chains.tcl
 scripts_views = flow/scripts/abstract.tcl

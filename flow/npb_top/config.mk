@@ -65,6 +65,11 @@ export RETURN_REGION = 50 25
 # BUFx3 and BUFx5 drivers with 46 and 64 loads there, which routed to slews of 1.2 to 1.3 ns (R30)
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_limits.tcl
 export RESIZE_MAX_FANOUT = 24
+# Each merge select reached its 512 lanes through one tree that took most of the cycle (R31), so
+# the register gets a copy for every 32 lanes, placed among them
+export SELECT_CLONE_REGISTERS = u_return.pipe2_select*
+export SELECT_CLONE_LOADS = 32
+export SELECT_CLONE_INVERTER = INVx4_ASAP7_75t_R
 
 # GDS: the partitions' layout comes from their routed run; the SRAMs have no GDS in the kit
 export ADDITIONAL_GDS = $(PARTITION_DIR)/../6_final.gds
@@ -119,12 +124,13 @@ export VIEW_DIVIDED_CLOCK = clk_req
 include $(PROJECT_ROOT)/flow/npb_top/eco.mk
 
 # Global route: the trunk's spacing rule, and a report on the route's own parasitics
-# The repair at global route is left out: with global-route parasitics every repeater it inserts
-# reroutes its net and redoes pin access, and it had done 7,000 of 57,505 nets after 13 minutes
-# (R22). Long nets are split at the tree stage instead (CTS_REPAIR_WIRE_LENGTH), and the last
-# violations go to the ECO stage on extracted wires.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_route.tcl
 # No cell or partition pin lies on M6 or M7; the platform holds 25% of every layer back
 export UPPER_LAYER_ADJUSTMENT = 0.10
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_report.tcl
+# The stock repair at global route worked on every net and on the scan enable's paths, which no
+# mode times at the full rate (7,000 of 57,505 nets after 13 minutes, R22). The report hook
+# repairs setup and hold on functional paths only, with scan_en held at 0 in that session (R34)
 export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_REPAIR_SETUP = 1
+export GRT_REPAIR_HOLD = 1

@@ -1,5 +1,9 @@
 # Timing, electrical and clock report on the global route's parasitics, in its own session
 
+if {[env_var_equals GRT_REPAIR_SETUP 1] || [env_var_equals GRT_REPAIR_HOLD 1]} {
+  source $::env(FLOW_SCRIPTS)/grt_repair.tcl
+}
+
 # ORFS loads the SDC as the tree stage wrote it, with its port delays resolved, but the clock
 # report needs the clock arrival procedures that the project's SDC sources
 source /opt/signoff/sdc.tcl

@@ -1,4 +1,5 @@
-# After global placement the steering fence goes, then the scan chains are stitched
+# After global placement the steering fence goes, the merge selects are copied, then the scan
+# chains are stitched
 
 # Repair and clock buffers join no group, and with the fence still in place the legalizer would
 # push every buffer on a steering net outside it.
@@ -11,4 +12,5 @@ foreach region [$block getRegions] {
 }
 utl::info FLW 973 "Steering fence released after global placement"
 
+source $::env(FLOW_SCRIPTS)/select_clone.tcl
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl

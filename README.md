@@ -25,7 +25,9 @@ figures equal so_p25's (run R25) and the top's equal so_r31's (run R31), so
 the tables below name R32 for both. The top passes routing, DRC, LVS, IR
 drop, power, crossings, equivalence and the gate-level bench, and misses
 setup by 0.957 ns, hold by 0.092 ns at FF and 0.220 ns in shift, slew and
-capacitance, two port registers' skew and clock-pin slew.
+capacitance, two port registers' skew and clock-pin slew. Work after the
+release (R33 to R35) took most of the setup miss away, as "What is open"
+says.
 
 ## RTL freeze
 
@@ -86,12 +88,17 @@ the run records of R25 and R31 describe its layout.
 ## What is open
 
 - The top's setup. The release (so_r32) misses by 0.957 ns at SS on 1,158
-  endpoints, and all but a few start at `u_return.pipe2_select`. Each of
-  those four registers drives 512 bit lanes through one buffer tree across
-  the band, an INVx4 and a BUFx5, then BUFx2 leaves that the fanout limit's
-  repair built with 19 and 24 loads, and a first-level AO22x1 of the merge
-  drives 41 fF of wire (R31's record). The next try copies the select among
-  its lanes and repairs on global-route wires.
+  endpoints, nearly all from the four merge select registers
+  `u_return.pipe2_select`, each of which drove 512 bit lanes through one
+  buffer tree across the band. Since the release, each select gets a copy for
+  every 32 lanes, placed among them (`select_clone.tcl`, R33), and setup and
+  hold are repaired on global-route wires with scan_en held at 0 in that
+  session (`grt_repair.tcl`, R34 and R35). Routed and signed off in part, R34
+  (setup repair only) misses setup by 124.2 ps on 168 endpoints (so_r34),
+  on SRAM read data into the output register, and hold by 39.2 ps at FF. R35
+  read -10.5 ps of setup and -16.1 ps of hold at FF on its global route and
+  was not yet routed. Neither run went through `make`, whose pinned 12
+  threads give another database (R34's record).
 - The top's hold (-92 ps at FF on 414 endpoints, partition outputs into slot
   store registers on late band leaves, and -220 ps at SS in shift on the ring
   inputs), slew on 1,214 pins and capacitance on 8 slot store outputs. The
