@@ -55,9 +55,9 @@ Routed
 R34 was routed with 8 threads and finished: 0 markers after the sixth
 iteration (22,195 in the first). The flow's final report, with scan_en free,
 reads setup -293.3 ps on 3,837 endpoints (the scan_en tree), hold -86.7 ps at
-fast on 398 and slew on 1,193 pins. Sign-off on it (so_r34, on an
-uncommitted tree equal to the commit that brings this record) against the
-release's so_r32::
+fast on 398 and slew on 1,193 pins. Sign-off on it (so_r34, on a copy of
+the working tree of that time, which differs from commit d98338d only in
+flow settings that sign-off does not read) against the release's so_r32::
 
    item                   so_r32 (R32 = R31)          so_r34 (R34)
    setup func SS          -956.7 ps, 1,158 ends       -124.2 ps, 168 ends

@@ -437,7 +437,7 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
      - partition 5,090, top 7,166 (sign-off)
      - README, Release 1.0
    * - R33
-     - COMMIT_R33
+     - d98338d
      - npb_top
      - R31 with a copy of each merge select register for every 32 lanes (select_clone.tcl); global route only, 3 threads
      - -383.1 (func SS on global-route wires; -388.4 in the stage report)
@@ -448,7 +448,7 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
      -
      - r33_top_merge_select_copies
    * - R34
-     - COMMIT_R33
+     - d98338d
      - npb_top
      - R33 with setup repair on global-route wires, scan_en held at 0 (grt_repair.tcl); routed with 8 threads and finished, sign-off so_r34 in part
      - -124.2 (sign-off, SS; -10.9 on global-route wires)
@@ -459,7 +459,7 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
      -
      - r34_top_global_route_repair
    * - R35
-     - COMMIT_R33
+     - d98338d
      - npb_top
      - R34 with hold repair on global-route wires too; global route with 3 threads, detailed route with 8 unfinished when recorded
      - -10.5 (func SS on global-route wires)
