@@ -60,7 +60,7 @@ scripts_gp_top = $(addprefix flow/scripts/,top_regions.tcl top_fence_release.tcl
 scripts_place = flow/scripts/resize_limits.tcl flow/scripts/report_place.tcl
 scripts_cts = $(addprefix flow/scripts/,clock_root.tcl clock_trunk.tcl clock_leaf.tcl clock_balance.tcl \
 	clock_report.tcl cts_repair.tcl band_buffers.tcl scan_restitch.tcl report_stage.tcl extraction.tcl)
-# Only the top's global route runs these two
+# Only the top's global route runs these
 scripts_route = flow/scripts/clock_route.tcl flow/scripts/grt_report.tcl flow/scripts/grt_repair.tcl
 scripts_eco = flow/scripts/eco_extract.tcl flow/scripts/eco.tcl
 scripts_final = flow/scripts/layer_rc.tcl flow/scripts/scan_chains.tcl
