@@ -1,4 +1,4 @@
-# Setup and hold repair on the global route's own parasitics, functional paths only
+# Slew, load, setup and hold repair on the global route's own parasitics, functional paths only
 
 # The flow's constraints leave scan_en free, and its BUFx2 tree alone fails several thousand
 # endpoints at the full clock rate that no mode times. It is held at 0 here, as sign-off's
@@ -6,11 +6,27 @@
 # repairs at the tree stage read placement estimates, which missed the merge's long wires by
 # about 350 ps (R33) and the partition outputs' hold into the slot stores (R34).
 set_case_analysis 0 [get_ports scan_en]
+
+# Extraction of R34's routed top read 8 to 9% more capacitance than this estimate on nets above
+# 10 fF, and 3 to 5% less resistance, so the repairs here work on the platform's layer
+# capacitances raised by 9%
+set cap_scale 1.09
+set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $platform_rc] \n] {
+  if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+    set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $cap_scale}]
+  }
+}
+close $platform_rc
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 global_route -start_incremental
+
+# Slew and load on the routed lengths: the repair at the tree stage left 1,190 pins above the slew
+# limit once routed (so_r34), on long nets that its placement estimate had kept short
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 if {[env_var_equals GRT_REPAIR_SETUP 1]} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning -verbose
 }
@@ -18,7 +34,12 @@ if {[env_var_equals GRT_REPAIR_HOLD 1]} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+
+# The repairs' 1,500 buffers left one band gcell one track over (R36a), and an incremental route
+# that ends congested stops the flow without a database. The overflow is reported here and left
+# to the detailed router.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
