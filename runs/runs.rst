@@ -461,11 +461,33 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
    * - R35
      - d98338d
      - npb_top
-     - R34 with hold repair on global-route wires too; global route with 3 threads, detailed route with 8 unfinished when recorded
-     - -10.5 (func SS on global-route wires)
-     -
-     - -16.1 (FF, global-route wires; 0 at SS)
+     - R34 with hold repair on global-route wires too; global route with 3 threads; detailed route with 8 threads finished from the kept global route at 7a026eb (20 iterations, 1 h 7 min), sign-off so_r35
+     - -124.1 (sign-off, SS; -10.5 on global-route wires)
+     - -5,730 (sign-off, 176 endpoints)
+     - -13.2 (FF, sign-off; -287.4 at SS in shift)
      - 0 at the 20th iteration
+     - 2 M2 spacing markers after 20 iterations
+     - 7,804 (routed)
+     - r34_top_global_route_repair, r36_top_shift_hold_route_repair
+   * - R34e
+     - 7a026eb
+     - npb_top
+     - ECO stage (eco.tcl, scan_en free) on R34's routed top with 3 threads; stopped in the second detailed route iteration
+     - -284.2 (flow's reading, on the scan enable's tree)
+     -
+     - -86.7 (flow's reading, fast)
+     -
+     - 24,373 at 10% of the first iteration
+     -
+     - r36_top_shift_hold_route_repair
+   * - R36a
+     - 7a026eb
+     - npb_top
+     - from synthesis by make at 12 threads: shift hold repair after the tree stage, repair_design and capacitance raised 9% at global route; stopped by GRT-0116 at the end of the global route
+     - -115.0 (func SS on global-route wires, after repair)
+     - -655 (global-route wires)
+     - -132.0 (fast, global-route wires; a clk_req scan hop that sign-off does not see)
+     - 1 after the repairs' incremental route
      -
      -
-     - r34_top_global_route_repair
+     - r36_top_shift_hold_route_repair

@@ -26,8 +26,9 @@ the tables below name R32 for both. The top passes routing, DRC, LVS, IR
 drop, power, crossings, equivalence and the gate-level bench, and misses
 setup by 0.957 ns, hold by 0.092 ns at FF and 0.220 ns in shift, slew and
 capacitance, two port registers' skew and clock-pin slew. Work after the
-release (R33 to R35) took most of the setup miss away, as "What is open"
-says.
+release took most of the setup and functional hold misses away: the best
+routed top since is R35 (so_r35: setup -124.1 ps, hold -13.2 ps at FF), as
+"What is open" says.
 
 ## RTL freeze
 
@@ -93,23 +94,36 @@ the run records of R25 and R31 describe its layout.
   buffer tree across the band. Since the release, each select gets a copy for
   every 32 lanes, placed among them (`select_clone.tcl`, R33), and setup and
   hold are repaired on global-route wires with scan_en held at 0 in that
-  session (`grt_repair.tcl`, R34 and R35). Routed and signed off in part, R34
-  (setup repair only) misses setup by 124.2 ps on 168 endpoints (so_r34),
-  on SRAM read data into the output register, and hold by 39.2 ps at FF. R35
-  read -10.5 ps of setup and -16.1 ps of hold at FF on its global route and
-  was not yet routed. Neither run went through `make`, whose pinned 12
-  threads give another database (R34's record).
-- The top's hold (-92 ps at FF on 414 endpoints, partition outputs into slot
-  store registers on late band leaves, and -220 ps at SS in shift on the ring
-  inputs), slew on 1,214 pins and capacitance on 8 slot store outputs. The
-  ECO stage on the routed database repaired R30's slew and hold in two
-  minutes, but rerouting its changes outlasted a full route, so it is off by
-  default (`ECO_LEVELS`, R31's record).
+  session (`grt_repair.tcl`, R34 and R35). Routed and signed off, R35 misses
+  setup by 124.1 ps on 176 endpoints (so_r35), on SRAM read data of port 0's
+  slot store into the output register, 110 ps worse than its global route
+  read. Extraction reads 8 to 9% more capacitance than that estimate, so the
+  repair at global route now works on raised layer capacitance (R36). A
+  lockup latch left behind by the scan reorder (`scan_lockup_1_2`, -72.2 ps,
+  a half-cycle hop) is the next class. R34 and R35 were run by hand, not by
+  `make` (their records).
+- The top's hold, slew and capacitance. Hold at FF in func is -13.2 ps on 42
+  endpoints in so_r35 (release -92 ps on 414), partition 1's outputs into its
+  slot store. Hold in scan shift is -287.4 ps at SS on the ring and command
+  inputs in so_r35, since no functional repair sees it; `shift_hold.tcl` now
+  repairs it after the tree stage with the shift constraints (-242.6 ps to
+  +10.1 ps on the placement estimate, R36). Slew is over the limit on 1,213
+  pins and capacitance on 5 (so_r35); the repair at global route now runs
+  repair_design (955 slew violations, 1,495 buffers in R36a). R36 is the
+  first run of these fixes through `make`; its first try stopped at the end
+  of the global route on one gcell of overflow, and the rerun had not
+  finished routing when this was written (R36's record). The ECO stage on
+  the routed database repairs in minutes, but its reroute costs about a full
+  detailed route (R34e), so it is off by default (`ECO_LEVELS`).
+- Routing markers: R35 ends with 2 M2 spacing markers where a slot store read
+  net runs along the east edge of port 3's tag SRAM; the release run had none.
 - The top's clock window: registers at 474.1 to 641.5 ps at SS (R32 as R31,
   own clock check on extracted wires) against one 100 ps window ending at 590 ps,
   crossing registers of clk_core and clk_req up to 131.7 ps apart, two port registers
   0.8 ps over their tolerance of the mean, and clock-pin slew of 251.5 ps on
-  14 pins.
+  14 pins. In so_r35 the port registers are within tolerance and clock-pin
+  slew is 94.7 ps on 15 pins, the worst a lockup latch's clock pin
+  (`scan_lockup_3_6`), which takes its branch's net ahead of any gate.
 - The project's own checks in the release run (`make checks` on so_r32's
   netlists): four-state outputs pass on the RTL and both netlists, scan shift
   passes through every chain at both levels (12 chains and 75,618 probes at
