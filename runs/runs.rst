@@ -491,3 +491,14 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
      -
      -
      - r36_top_shift_hold_route_repair
+   * - R36
+     - 7a026eb
+     - npb_top
+     - R36a again with congestion allowed at the end of the incremental route; stopped in the first detailed route iteration
+     - -312.2 (func SS on global-route wires, port 0's SRAM read nets twice as long as in R35)
+     -
+     - -37.3 (func FF); shift -6.0 (SS) and -50.8 (FF), one endpoint, global-route wires
+     - congestion left at the end of the incremental route (GRT-0115)
+     -
+     -
+     - r36_top_shift_hold_route_repair
