@@ -142,6 +142,14 @@ scripts that sign-off does not read) against so_r34::
    slew SS                1,190 pins, 1.028 ns       1,213 pins, 1.581 ns
    capacitance SS         5 pins, 61.3 fF            5 pins, 61.3 fF
 
+so_r35 ends SIGNOFF FAIL with 23 groups passed, among them DRC, LVS, IR
+drop, mutants, the gate-level bench and equivalence. Slack, clocks and
+electrical are open as pending lists them; routing fails on the 2 markers;
+levels fails because the copy's build holds no sign-off run of the partition
+(so_r32's passed); record fails because its figures are not the release's in
+``runs/signoff.csv``, among them power at 103.4 mW against 145.7 mW, a
+difference that is not traced.
+
 The hold repair on global-route wires took most of the functional hold
 away, and the scan shift's hold is as before, since R35 has no shift repair.
 Setup is unchanged and still SRAM read data into the output register, worst
@@ -170,8 +178,7 @@ Not checked
 -----------
 
 No routed R36 exists, so none of its fixes has a sign-off figure: the shift
-hold and slew figures above are readings on global-route wires. so_r35's
-DRC and mutant groups had not ended when this record was written. The ECO
+hold and slew figures above are readings on global-route wires. The ECO
 trial on R34 was stopped before its route ended, so its repairs' effect after
 rerouting is unknown. The lockup latch that the scan reorder leaves behind
 (``scan_lockup_1_2``) and the stretched SRAM read nets of R36's route are
