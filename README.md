@@ -110,9 +110,13 @@ the run records of R25 and R31 describe its layout.
   +10.1 ps on the placement estimate, R36). Slew is over the limit on 1,213
   pins and capacitance on 5 (so_r35); the repair at global route now runs
   repair_design (955 slew violations, 1,495 buffers in R36a). R36 is the
-  first run of these fixes through `make`; its first try stopped at the end
-  of the global route on one gcell of overflow, and the rerun had not
-  finished routing when this was written (R36's record). The ECO stage on
+  first run of these fixes through `make`, and what `make` now builds. Its
+  first try stopped at the end of the global route on one gcell of
+  overflow. The rerun reads shift hold -6.0 ps on one endpoint on its
+  global-route wires, but setup -312.2 ps, since port 0's SRAM read nets
+  came out of the repairs' incremental route twice as long as in R35. It was
+  stopped in detailed routing, so R35 stays the best routed top (R36's
+  record). The ECO stage on
   the routed database repairs in minutes, but its reroute costs about a full
   detailed route (R34e), so it is off by default (`ECO_LEVELS`).
 - Routing markers: R35 ends with 2 M2 spacing markers where a slot store read
