@@ -12,12 +12,17 @@ set_case_analysis 0 [get_ports scan_en]
 # capacitances raised by 9%
 set cap_scale 1.09
 set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+set scaled {}
 foreach line [split [read $platform_rc] \n] {
   if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
     set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $cap_scale}]
+    lappend scaled $layer
   }
 }
 close $platform_rc
+if {[lsort $scaled] ne {M2 M3 M4 M5 M6 M7}} {
+  utl::error FLW 968 "Layer capacitance raised on [lsort $scaled] only; setRC.tcl must set M2 to M7"
+}
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
