@@ -150,6 +150,12 @@ levels fails because the copy's build holds no sign-off run of the partition
 ``runs/signoff.csv``, among them power at 103.4 mW against 145.7 mW, a
 difference that is not traced.
 
+.. image:: images/npb_top_r35_final.png
+
+R35 routed, cells coloured by unit (``scripts/layout_png.py`` on its final
+database): the same floorplan as the release, with the return engine
+(orange) and steering (gold) north of the band.
+
 The hold repair on global-route wires took most of the functional hold
 away, and the scan shift's hold is as before, since R35 has no shift repair.
 Setup is unchanged and still SRAM read data into the output register, worst
