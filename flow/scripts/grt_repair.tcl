@@ -121,8 +121,22 @@ if {[env_var_equals GRT_REPAIR_SETUP 1]} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning \
     -skip_buffer_removal -verbose
 }
+# The hold repair leaves clk_req's checks out. With both corners loaded, clk_req's latency up to
+# its gate comes from the fast corner on the early side and from the slow one on the late side, so
+# its crossings read hold misses that neither corner has, and the repair spends every pass on them:
+# R40's on u_cmd_ingress.hold_command[24] at -135 ps, R39's (1 h 25 min, 3 buffers kept) on
+# scan_in[1] into u_cmd_ingress.in_data[69] at -111 ps. Sign-off, one corner a session, reads those
+# two on R39 at +176 and +107 ps at SS and +63 and +70 ps at FF, and times every such check.
 if {[env_var_equals GRT_REPAIR_HOLD 1]} {
+  set divided [get_clocks -quiet clk_req]
+  if {[llength $divided] != 1} {
+    utl::error FLW 930 "No clk_req to leave out of the hold repair"
+  }
+  set_false_path -hold -from $divided
+  set_false_path -hold -to $divided
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+  unset_path_exceptions -hold -from $divided
+  unset_path_exceptions -hold -to $divided
 }
 detailed_placement
 
