@@ -78,9 +78,9 @@ reason = "ring node handshake: the request (clk_ring) and the acknowledge (clk_c
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.ring_out_data", "u_ring_node.ring_out_valid", "u_ring_node.u_ack_sync.q"]
+from = ["u_ring_node.*"]
 to = ["scan_out*"]
-reason = "scan chains end here: the chains are ordered by clock leaf after the tree, so the last cell of a chain can be any ring node register (in R31 also the acknowledge synchronizer's second stage, never its first), and it feeds the chain's scan_out port, which only shift mode uses"
+reason = "scan chains end here: the chains are ordered by clock leaf after the tree, so the last cell of a chain can be any ring node register (ring_out_data or ring_out_valid in R31 and before, the acknowledge synchronizer's second stage in R31, the ring reset synchronizer's last stage in R39), never a synchronizer's first stage, since a synchronizer's stages stay together and in order; it feeds the chain's scan_out port, which only shift mode uses"
 
 [[crossing]]
 scheme = "qualified"
