@@ -214,7 +214,7 @@ foreach inst [$block getInsts] {
 # Sinks by branch
 # The divider's gate gets a tap of its own, since its input is where clk_req parts from clk_core.
 # Registers in the band are grouped by the channel they stand in, so that no tree behind a tap
-# crosses an SRAM, and those below the band in patches of their own (below).
+# crosses an SRAM, and then in patches, as those below the band are (below).
 # Each region's ungated registers get a tap apart from its gates: a gated register comes one gate
 # delay (about 45 ps at the slow corner) after its leaf, so the ungated ones are balanced as a
 # branch of their own against the gated ones.
@@ -222,6 +222,7 @@ set divider {}
 set partition_pins {}
 set regions {}
 set below {}
+set channel_sinks {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
@@ -251,7 +252,8 @@ foreach iterm [$clock_net getITerms] {
         set distance $away
       }
     }
-    set region channel$nearest
+    dict lappend channel_sinks $nearest $iterm
+    continue
   }
   lappend regions $region $iterm
 }
@@ -272,6 +274,22 @@ foreach sinks [clock_patches $below [llength $below] $gap_span] {
     lappend regions gap$patch $iterm
   }
   incr patch
+}
+
+# The band's channels are patched the same way, each patch numbered on from the last channel's.
+# A channel is 11 um wide and 84 um tall, and the tree builder split one tree's region across its
+# width first: in R39 one buffer of channel 6's tree drove 13 gates over 62 um of the channel, and
+# the farthest read 298 ps of slew and clocked u_slot2.even_wdata up to 672.7 ps, 110 ps after
+# the nearest (routed, sign-off's SS extraction).
+set channel_patches 0
+foreach channel [lsort -integer [dict keys $channel_sinks]] {
+  set sinks [dict get $channel_sinks $channel]
+  foreach part [clock_patches $sinks [llength $sinks] $gap_span] {
+    foreach iterm $part {
+      lappend regions channel$channel_patches $iterm
+    }
+    incr channel_patches
+  }
 }
 set groups {}
 set ungated {}
@@ -346,6 +364,11 @@ foreach side {west east} first {0 2} {
 # them: with the patches below the band, 13 branch buffers on clk_trunk_hwest_split put partitions
 # 0 and 1's clock pins 80 to 100 ps behind those of 2 and 3 on global-route wires (R39).
 set tap_master [$db findMaster $::env(CLOCK_TAP_CELL)]
+# Behind the hubs a branch buffer loads no H-tree net, so it is the trunk's cell, and a branch is
+# repeated at half the trunk's distance, since it drops through a channel on the lower layers
+# without the trunk's rule: routed, R39's BUFx8 branch buffers read 130 to 153 ps of slew at the
+# end of 64 to 74 um (gap patches 13, 17 and 26, 622 to 635 ps against 560 to 590 for the rest).
+set branch_repeat [expr {$repeat / 2}]
 set hubs {}
 dict for {name sinks} $groups {
   lassign [centroid $sinks] x y
@@ -359,8 +382,8 @@ dict for {name sinks} $groups {
   if {![dict exists $hubs $point]} {
     dict set hubs $point [trunk_buffer $block $buffer clk_hub_$point $net $start_x $trunk_y x]
   }
-  set branch [trunk_buffer $block $tap_master clk_branch_$name [dict get $hubs $point] $start_x $trunk_y x]
-  set reach [trunk_wire $block $buffer clk_trunk_$name $branch $start_x $trunk_y $x $y $repeat]
+  set branch [trunk_buffer $block $buffer clk_branch_$name [dict get $hubs $point] $start_x $trunk_y x]
+  set reach [trunk_wire $block $buffer clk_trunk_$name $branch $start_x $trunk_y $x $y $branch_repeat]
   set tap [trunk_buffer $block $tap_master clk_tap_$name $reach $x $y x]
   foreach iterm $sinks {
     $iterm disconnect
@@ -442,4 +465,4 @@ foreach inst [$block getInsts] {
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
   -clk_nets [join $tree_nets]]
-utl::info FLW 984 "Clock trunk: 4 partition taps, $patch patches below the band, [dict size $groups] band and gap taps ([join [lmap {name sinks} $groups {llength $sinks}] /] sinks), [llength $north] and [llength $north_direct] north sinks, $copies gate copies, [llength $::clock_srams] SRAM clock pins held; trees on [llength $tree_nets] nets, $direct gates drive their registers directly"
+utl::info FLW 984 "Clock trunk: 4 partition taps, $patch patches below the band and $channel_patches in the channels, [dict size $groups] band and gap taps ([join [lmap {name sinks} $groups {llength $sinks}] /] sinks), [llength $north] and [llength $north_direct] north sinks, $copies gate copies, [llength $::clock_srams] SRAM clock pins held; trees on [llength $tree_nets] nets, $direct gates drive their registers directly"
