@@ -549,7 +549,7 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
    * - R40
      - e739fa7, b7baff1
      - npb_top
-     - R39's placement in a copied build folder, from the tree stage: hubs at the H-tree points and branch balance on global-route wires (36 delay buffers added, 14 taken out); the first try stopped after the balance on EST-0104, the rerun (b7baff1) finished its global route stage (clk_core 535.7-668.4 at SS on the route's wires) and was in detailed routing at landing
+     - R39's placement in a copied build folder, from the tree stage: hubs at the H-tree points and branch balance on global-route wires (36 delay buffers added, 14 taken out); the first try stopped after the balance on EST-0104, the rerun (b7baff1) finished its global route stage (clk_core 535.7-668.4 at SS on the route's wires) and was stopped in detailed routing at landing, not continued (R41 reran its global route)
      - -310.1 after the second setup round (-53.4 after the first on its own wires, -472.3 after the balance, -525.1 before it)
      -
      - -89.1 at FF on 57 endpoints (stage report, scan_en free; R39 -99.5 on 152)
@@ -557,3 +557,36 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
      -
      -
      - r39_top_gap_patches_branch_balance
+   * - R41
+     - 9f393c3
+     - npb_top
+     - R40's tree stage in a copied build folder, from its global route, with clk_req's checks left out of the hold repair there (1,434 endpoints, ended at +9.7 ps on its own reading in about 35 min); stopped in detailed routing to give the cores to R42
+     - -339.0 at the end of the global route stage (-53.4 after the first setup round, -561.9 after the reroute)
+     -
+     - -103.6 at FF on 143 endpoints (stage report, scan_en free, clk_req's crossings in)
+     - 0 at the end of the global route
+     -
+     -
+     - r41_top_hold_scope_channel_patches
+   * - R42
+     - 033b2d1
+     - npb_top
+     - R41's fix, and from the tree stage the band's channels in 45 patches with a tap each (97 taps), branch buffers BUFx16f repeated every 37.5 um; routed and finished (flow's final report: hold -109.8 at FF on 23, clk_core 436.0-562.6 at SS, 306 slew violations); sign-off so_r42 (own clock check: clk_core registers 465.8-580.3 ps, SRAM clock pins up to 599.9 ps; IR VDD 1.8283%, VSS 1.998%)
+     - sign-off so_r42 -106.4 on 23 endpoints (func SS, port 0's SRAM reads); global route -256.9 after the second round (0.0 after the first, -337.4 after the reroute)
+     - so_r42 -655
+     - so_r42 func -7.8 (SS) on 2, -25.9 at FF on 11 (scan hops and a lockup latch); shift the same
+     - 0 at the end of the global route
+     - 0 (detailed route at 12 threads)
+     - 8,998.3 (75,683 cells)
+     - r41_top_hold_scope_channel_patches
+   * - R43
+     - 033b2d1 and a change to cts_repair.tcl, not kept
+     - npb_top
+     - R42 with clk_req's checks left out of the tree stage's hold repair too: 8,460 hold buffers there (R42 2,638); global route then read setup -786.7 before repair (R42 -358.7) and -712.6 after the balance (R42 -317.1); stopped in its global route
+     - -712.6 after the balance
+     -
+     -
+     -
+     -
+     -
+     - r41_top_hold_scope_channel_patches

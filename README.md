@@ -9,16 +9,15 @@ hardened port partition (`npb_port`) under a top (`npb_top`) with 12 SRAMs,
 clocked at 900 MHz with 2:1 and 4:1 divided clocks and an asynchronous ring
 clock.
 
-![npb_top routed, cells coloured by unit](runs/images/npb_top_final.png)
+![npb_top routed, cells coloured by unit](runs/images/npb_top_r42_final.png)
 
-`npb_top` after routing (run R31, commit df402ec, the same layout as the release run R32): the four partitions along
-the south edge, the twelve SRAMs above them (grey), each port's slot store in
-the SRAM channels, and steering (gold) with the return engine's control
-(lavender) beside it, just north of the band.
+`npb_top` after routing (run R42, commit 033b2d1, the best routed top so
+far): the four partitions along the south edge, the twelve SRAMs above them
+(grey), each port's slot store in the SRAM channels, and the return engine
+(orange) with steering (gold) just north of the band.
 
 **Status: not signed off.** Release 1.0 (below) is the first `make signoff`
-from a clean checkout with the top's present clock tree: run R32 at commit
-c42a93c. It ends SIGNOFF PASS at the partition and SIGNOFF OPEN at the top,
+from a clean checkout: run R32 at commit c42a93c. It ends SIGNOFF PASS at the partition and SIGNOFF OPEN at the top,
 whose every miss is listed in `signoff/pending`. R32 rebuilt both levels from
 synthesis and reproduced the kept runs exactly: the partition's sign-off
 figures equal so_p25's (run R25) and the top's equal so_r31's (run R31), so
@@ -26,10 +25,11 @@ the tables below name R32 for both. The top passes routing, DRC, LVS, IR
 drop, power, crossings, equivalence and the gate-level bench, and misses
 setup by 0.957 ns, hold by 0.092 ns at FF and 0.220 ns in shift, slew and
 capacitance, two port registers' skew and clock-pin slew. Work after the
-release took most of the setup and functional hold misses away: R38
-(so_r38, slack and electrical checks only) reads setup -112.9 ps and shift
-hold -108.4 ps at SS, R39 (so_r39, in part) shift hold -33.0 ps at SS, and R35 (so_r35) functional hold -13.2 ps at FF, as
-"What is open" says.
+release took most of the setup and functional hold misses away: R42
+(so_r42, commit 033b2d1) reads setup -106.4 ps at SS on 23 endpoints and
+hold -25.9 ps at FF on 11, and passes routing, DRC, LVS, crossings, power,
+equivalence and the gate-level bench, but fails static IR drop (VDD 1.83%,
+VSS 2.00% against 1.5%), as "What is open" says.
 
 ## RTL freeze
 
@@ -51,21 +51,21 @@ slow corner with ideal clocks and estimated wires.
 | single-stream rate | stated as 50 beats per 100 cycles | 50.4 | sign-off bench, so_r32, c42a93c | met on RTL |
 | returned credit counts in a decision | within 8 clk_core cycles | 6 measured, 7 worst case in the model | sign-off bench so_r32; make model, 7c15a15 | met on RTL |
 | steering choice and reservation | two clk_core cycles | asserted in the RTL on every run | bench, so_r32 | met on RTL |
-| setup at SS, 5% OCV | no negative slack | partition +13.0 ps (sign-off so_r32, as so_p25 on R25); top -957 ps, 1,158 endpoints, all but a few through the return engine's merge selects (sign-off so_r32, as so_r31 on R31; R30 -882 ps on 2,007 in so_r30); best since, R38: top -112.9 ps on 61 endpoints, port 0's SRAM reads (sign-off slack check only, so_r38); R39: -175.6 ps on 40, the same class (so_r39) | so_r32 at c42a93c (release run R32); so_r30 at 11eb349; so_r38 at 4a48de6; so_r39 at 89623b3 | met in the partition; missed at the top |
-| hold at SS and FF | no negative slack | partition +6.1 ps (sign-off so_r32); top -92 ps at FF in func (414 endpoints) and -220 ps at SS in shift on the ring inputs (sign-off so_r32; R30 -170 ps on 1,800); R38: -79.5 ps at FF in func (442) and -108.4 ps at SS in shift (76) (so_r38); R35: -13.2 ps at FF in func (so_r35); R39: -62.5 ps at FF on 236 and -33.0 ps at SS on 109, in func and in shift alike, partition 2's outputs into its slot store (so_r39) | so_r32, so_r30, so_r38 at 4a48de6, so_r35 from d98338d, so_r39 at 89623b3 | met in the partition; missed at the top |
-| clk_core insertion delay | at most 590 ps in one 100 ps window | partition registers 199.9-242.7 ps behind its pin, mean 206 ps (own check and sign-off, R25); top registers 474.1-641.5 ps and SRAM clock pins 521.3-577.0 ps routed (own clock check at SS on R31's extraction; the flow's two-corner reading gives 444.3-596.8, and 509.5-762.7 in R30, 845-1,397 in R14); R39 routed 464.0-622.4 ps (flow's final report; R38 422.2-766.2) | R25, R31, R30, R14, R39 at 89623b3 | met in the partition; missed at the routed top |
+| setup at SS, 5% OCV | no negative slack | partition +13.0 ps (sign-off so_r32, as so_p25 on R25); top -957 ps, 1,158 endpoints, all but a few through the return engine's merge selects (sign-off so_r32, as so_r31 on R31; R30 -882 ps on 2,007 in so_r30); best since, R38: top -112.9 ps on 61 endpoints, port 0's SRAM reads (sign-off slack check only, so_r38); R39: -175.6 ps on 40, the same class (so_r39); R42: -106.4 ps on 23, the same class, TT -24.5 ps on 1, FF met (so_r42) | so_r32 at c42a93c (release run R32); so_r30 at 11eb349; so_r38 at 4a48de6; so_r39 at 89623b3; so_r42 at 033b2d1 | met in the partition; missed at the top |
+| hold at SS and FF | no negative slack | partition +6.1 ps (sign-off so_r32); top -92 ps at FF in func (414 endpoints) and -220 ps at SS in shift on the ring inputs (sign-off so_r32; R30 -170 ps on 1,800); R38: -79.5 ps at FF in func (442) and -108.4 ps at SS in shift (76) (so_r38); R35: -13.2 ps at FF in func (so_r35); R39: -62.5 ps at FF on 236 and -33.0 ps at SS on 109, in func and in shift alike, partition 2's outputs into its slot store (so_r39); R42: -25.9 ps at FF on 11 and -7.8 ps at SS on 2, scan hops and a lockup latch, func and shift alike (so_r42) | so_r32, so_r30, so_r38 at 4a48de6, so_r35 from d98338d, so_r39 at 89623b3, so_r42 at 033b2d1 | met in the partition; missed at the top |
+| clk_core insertion delay | at most 590 ps in one 100 ps window | partition registers 199.9-242.7 ps behind its pin, mean 206 ps (own check and sign-off, R25); top registers 474.1-641.5 ps and SRAM clock pins 521.3-577.0 ps routed (own clock check at SS on R31's extraction; the flow's two-corner reading gives 444.3-596.8, and 509.5-762.7 in R30, 845-1,397 in R14); R39 routed 495.4-672.7 ps, SRAM clock pins 562.0-590.7 ps (own clock check on so_r39's SS extraction); R42 routed 465.8-580.3 ps, SRAM clock pins 509.1-599.9 ps (own clock check on so_r42's SS extraction) | R25, R31, R30, R14, R39 at 89623b3, R42 at 033b2d1 | met in the partition; missed at the routed top |
 | divided clocks | at most 710 ps | clk_lnk 222.4-246.7 ps (own check, R25); clk_req 581.6-657.2 ps routed (own clock check at SS, R31) | R25, R31 | met |
-| skew per domain and at crossings | at most 100 ps | partition clk_core 42.8 ps, crossings 44.8 ps (own check, R25); top clk_core 167.5 ps routed and clk_core to clk_req up to 131.7 ps at crossings (own clock check, R31; 253.2 ps in R30 and 552.4 in R14 on the flow's reading); port registers up to 56.3 ps from the mean on 2 of 556 (sign-off so_r32, limit 55.6); R38: 63.9 ps on 16 of 556, and clk_core registers up to 766.2 ps routed (flow's final report); R39: port registers within tolerance (so_r39), clk_core skew 158.4 ps routed | R25, R31, so_r32, R14, so_r38 at 4a48de6, so_r39 at 89623b3 | met in the partition; missed at the routed top |
+| skew per domain and at crossings | at most 100 ps | partition clk_core 42.8 ps, crossings 44.8 ps (own check, R25); top clk_core 167.5 ps routed and clk_core to clk_req up to 131.7 ps at crossings (own clock check, R31; 253.2 ps in R30 and 552.4 in R14 on the flow's reading); port registers up to 56.3 ps from the mean on 2 of 556 (sign-off so_r32, limit 55.6); R38: 63.9 ps on 16 of 556, and clk_core registers up to 766.2 ps routed (flow's final report); R39: port registers within tolerance (so_r39), clk_core skew 177.4 ps and crossings up to 157.4 ps (own clock check); R42: port registers within tolerance, clock-pin slew 100.7 ps at TT on 14 pins (so_r42), clk_core skew 134.1 ps, crossings 74.7 and 86.7 ps (own clock check on so_r42's extraction) | R25, R31, so_r32, R14, so_r38 at 4a48de6, so_r39 at 89623b3, R42 at 033b2d1 | met in the partition; missed at the routed top |
 | SLVT share | at most 25% of cells | partition 16.6% (own check, R25); top 7.2% at its tree stage (own check, R22) | R25, R22 | met |
 | utilization | 58% partition, 52% top | 54.9%, 50.0% at placement (5% kept for the tree and repair) | R18, R22 | met at placement |
 | channels | at most 12 um | checked by `make port-plan-check` and `top-plan-check` | R02, CI | met at placement |
-| power | (reported) | partition 10.71 mW (sign-off power, typical corner, so_r32); top 145.7 mW with its four partitions at 10.71 mW each (so_r32; 146.3 in so_r30) | so_r32 | reported |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.27% (sign-off ir, so_r32); top VDD 1.24%, VSS 1.45% (sign-off ir, so_r32; R30 VDD 1.682%); R37b: VDD 2.0224% (so_r37b at 374cdfa); R39, on the grid of f88cfb5: VDD 1.5253% at the clock buffers of the H-tree point over partition 1 (so_r39) | so_r32, so_r37b, so_r39 at 89623b3 | met in the release; missed since R37b |
-| routing and layout | no markers, DRC and LVS clean | partition: 0 router markers, sign-off routing, drc, lvs pass (so_r32); top: 0 router markers after 4 iterations, sign-off routing, drc and lvs pass (so_r32) | so_r32 | met |
+| power | (reported) | partition 10.71 mW (sign-off power, typical corner, so_r32); top 145.7 mW with its four partitions at 10.71 mW each (so_r32; 146.3 in so_r30); R39 149.83 mW (so_r39f), R42 151.61 mW (so_r42) | so_r32, so_r39f at 89623b3, so_r42 at 033b2d1 | reported |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.27% (sign-off ir, so_r32); top VDD 1.24%, VSS 1.45% (sign-off ir, so_r32; R30 VDD 1.682%); R37b: VDD 2.0224% (so_r37b at 374cdfa); R39, on the grid of f88cfb5: VDD 1.5253% at the clock buffers of the H-tree point over partition 1 (so_r39); R42: VDD 1.8283% and VSS 1.998% at the branch buffers crowded at two H-tree points (so_r42) | so_r32, so_r37b, so_r39 at 89623b3, so_r42 at 033b2d1 | met in the release; missed since R37b |
+| routing and layout | no markers, DRC and LVS clean | partition: 0 router markers, sign-off routing, drc, lvs pass (so_r32); top: 0 router markers after 4 iterations, sign-off routing, drc and lvs pass (so_r32); R39 and R42 the same (so_r39f, so_r42) | so_r32, so_r39f at 89623b3, so_r42 at 033b2d1 | met |
 | cells | about 22,000 a partition, 15,000 at the top | 29,565 and 29,461 at synthesis; 34,746 in the routed partition (R25) | R01, R25 | over the estimates, explained in R01 |
-| mutants | 85% of 30, 70% of 20 in control logic | partition 28 of 30, 20 of 20 (so_r32); top 29 of 30, 19 of 20; the four survivors proved equivalent (R19, proofs rerun at 2704b6a) | R16, R19, so_r32 | met |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 28 of 30, 20 of 20 (so_r32); top 29 of 30, 19 of 20; the four survivors proved equivalent (R19, proofs rerun at 2704b6a); so_r39f and so_r42 pass with the same top survivors, 15 and 107 | R16, R19, so_r32, so_r39f, so_r42 | met |
 | coverage | 90% of lines and branches | passed (3 of 3 items) | so_r32, CI | met |
-| gate-level simulation | every bench run on both netlists, random starts | partition 24 of 24 (so_r32); top 24 of 24 (so_r32) | so_r32 | met |
+| gate-level simulation | every bench run on both netlists, random starts | partition 24 of 24 (so_r32); top 24 of 24 (so_r32, so_r39f, so_r42) | so_r32, so_r39f, so_r42 | met |
 
 ## Release 1.0
 
@@ -193,8 +193,32 @@ the run records of R25 and R31 describe its layout.
   before its repairs: functional hold at FF there falls to -89.1 ps on 57
   endpoints (R39 -99.5 ps on 152), but the whole window sits 50 to 90 ps
   later than the tree stage estimates, since the H-tree is that much slower
-  on the route's wires, so it ends near 668 ps against 590. R40 has no routed database
-  yet (the record of R39 and R40).
+  on the route's wires, so it ends near 668 ps against 590 (the record of
+  R39 and R40). Routed, though, the H-tree is as fast as the tree stage
+  estimates: R39's partition clock pins read 335.8 to 354.7 ps on sign-off's
+  extraction. Its late sinks were a channel tree whose buffer drove 13 gates
+  over 62 um (u_slot2.even_wdata up to 672.7 ps) and three gap branches
+  whose BUFx8 branch buffers drove 64 to 74 um (622 to 635 ps). Since R42
+  the channels go in patches with a tap each, as the gap does, and branch
+  buffers are BUFx16f repeated every 37.5 um. Routed, R42's registers read
+  465.8 to 580.3 ps and its SRAM clock pins 509.1 to 599.9 ps, and both
+  crossings are within 100 ps (own clock check on so_r42's extraction): two
+  misses are left, port 3's tag SRAM 9.9 ps past 590 ps and a window of
+  134.1 ps. The crowded BUFx16f branch buffers at two H-tree points made the
+  IR drop fail on both rails (so_r42), so the next tree puts them along their
+  branches and back to BUFx8 (the record of R41 to R43).
+- The hold repairs and clk_req. With the slow and fast corners in one
+  session, clk_req's latency up to its gate mixes the corners, so its
+  crossings read hold misses that sign-off, one corner a session, does not
+  see (R40: u_cmd_ingress.hold_command[24] at -135 ps in the flow, +176 ps
+  at SS and +63 ps at FF in sign-off's timing setup on R39). The repairs
+  stayed on such an endpoint for every pass in R38 to R40. Since R41 the
+  repair at global route leaves clk_req's hold checks out and works through
+  every other endpoint (1,377 in R42); sign-off times them in full. Leaving
+  them out of the tree stage's repair too (R43) made that repair insert
+  8,460 hold buffers on the placement estimate instead of 2,638 and cost
+  setup 430 ps at global route, so it was not kept; that repair still ends
+  on a clk_req crossing.
 - The project's own checks in the release run (`make checks` on so_r32's
   netlists): four-state outputs pass on the RTL and both netlists, scan shift
   passes through every chain at both levels (12 chains and 75,618 probes at
