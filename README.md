@@ -17,8 +17,8 @@ far): the four partitions along the south edge, the twelve SRAMs above them
 (orange) with steering (gold) just north of the band.
 
 **Status: not signed off.** Release 1.0 (below) is the first `make signoff`
-from a clean checkout: run R32 at commit c42a93c. It ends SIGNOFF PASS at the partition and SIGNOFF OPEN at the top,
-whose every miss is listed in `signoff/pending`. R32 rebuilt both levels from
+from a clean checkout: run R32 at commit c42a93c. It ends SIGNOFF PASS at
+the partition and SIGNOFF OPEN at the top, whose every miss is listed in `signoff/pending`. R32 rebuilt both levels from
 synthesis and reproduced the kept runs exactly: the partition's sign-off
 figures equal so_p25's (run R25) and the top's equal so_r31's (run R31), so
 the tables below name R32 for both. The top passes routing, DRC, LVS, IR
@@ -29,7 +29,9 @@ release took most of the setup and functional hold misses away: R42
 (so_r42, commit 033b2d1) reads setup -106.4 ps at SS on 23 endpoints and
 hold -25.9 ps at FF on 11, and passes routing, DRC, LVS, crossings, power,
 equivalence and the gate-level bench, but fails static IR drop (VDD 1.83%,
-VSS 2.00% against 1.5%), as "What is open" says.
+VSS 2.00% against 1.5%), as "What is open" says. Its record check fails
+too, since `runs/signoff.csv` holds the release's figures until the next
+release records new ones.
 
 ## RTL freeze
 
@@ -126,11 +128,13 @@ the run records of R25 and R31 describe its layout.
   halo had left without vias to the M5 straps over each SRAM's width; the
   grid now gives it a via every 5.4 um (f88cfb5, after R38's floorplan, so
   not yet signed off). R38 (both levels from synthesis at 4a48de6, routed
-  with no marker) is the best routed setup so far: sign-off's slack check
+  with no marker) was the best routed setup until R42: sign-off's slack check
   (so_r38, run in part) reads -112.9 ps at SS on 61 endpoints, port 0's SRAM
   reads into the output register, and port 3's counters pass. Its hold
   misses by 79.5 ps at FF in func and 122.9 ps in shift, and slew is over
-  the limit on 237 pins (R38's record).
+  the limit on 237 pins (R38's record). R42 (033b2d1) now reads -106.4 ps
+  at SS on 23 endpoints of the same class (so_r42, the record of R41 to
+  R43).
 - The top's hold, slew and capacitance. Hold at FF in func is -13.2 ps on 42
   endpoints in so_r35 (release -92 ps on 414), partition 1's outputs into its
   slot store. Hold in scan shift is -287.4 ps at SS on the ring and command
