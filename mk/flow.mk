@@ -63,8 +63,8 @@ scripts_cts = $(addprefix flow/scripts/,clock_root.tcl clock_leaf.tcl clock_bala
 # Only the top's tree stage runs these
 scripts_cts_top = $(addprefix flow/scripts/,clock_trunk.tcl sram_read_repeaters.tcl lockup_follow.tcl shift_hold.tcl)
 # Only the top's global route runs these
-scripts_route = flow/scripts/clock_route.tcl flow/scripts/grt_report.tcl flow/scripts/grt_repair.tcl
-scripts_eco = flow/scripts/eco_extract.tcl flow/scripts/eco.tcl
+scripts_route = $(addprefix flow/scripts/,clock_route.tcl grt_report.tcl grt_repair.tcl hold_repair.tcl)
+scripts_eco = $(addprefix flow/scripts/,eco_extract.tcl eco.tcl hold_repair.tcl)
 scripts_final = flow/scripts/layer_rc.tcl flow/scripts/scan_chains.tcl
 scripts_views = flow/scripts/abstract.tcl
 scripts_floorplan = $(filter-out $(foreach stage,synth gp gp_top place cts cts_top route eco final views,$(scripts_$(stage))), \

@@ -231,6 +231,15 @@ foreach iterm [$clock_net getITerms] {
   if {[string match ICG* $cell] && [string match $::env(SCAN_DOMAIN_GATES) [$inst getName]]} {
     # The divider's ICGx1 took 80 to 90 ps at FF and 172 ps at SS into the clk_req tree (R22c, R26)
     $inst swapMaster [$db findMaster $::env(CLOCK_GATE_CELL)]
+    # The gate moves among its registers, and its tap with it. Placement had pulled it toward the
+    # clk_core pin: in R42 it stood at (64, 159) with its registers and tap around (140, 205), and
+    # clk_req's tree ran back over the band to them, 103 ps of clock-pin slew at TT on the command
+    # queue's registers and the lockup latch scan_lockup_3_6.
+    set gated [[$inst findITerm GCLK] getNet]
+    set loads [lsearch -all -inline -not -exact [$gated getITerms] [$inst findITerm GCLK]]
+    if {[llength $loads]} {
+      $inst setLocation {*}[centroid $loads]
+    }
     lappend divider $iterm
     continue
   } elseif {$cell eq "npb_port"} {
@@ -364,11 +373,16 @@ foreach side {west east} first {0 2} {
 # them: with the patches below the band, 13 branch buffers on clk_trunk_hwest_split put partitions
 # 0 and 1's clock pins 80 to 100 ps behind those of 2 and 3 on global-route wires (R39).
 set tap_master [$db findMaster $::env(CLOCK_TAP_CELL)]
-# Behind the hubs a branch buffer loads no H-tree net, so it is the trunk's cell, and a branch is
-# repeated at half the trunk's distance, since it drops through a channel on the lower layers
-# without the trunk's rule: routed, R39's BUFx8 branch buffers read 130 to 153 ps of slew at the
+# A branch is repeated at half the trunk's distance, since it drops through a channel on the lower
+# layers without the trunk's rule: routed, R39's branch buffers read 130 to 153 ps of slew at the
 # end of 64 to 74 um (gap patches 13, 17 and 26, 622 to 635 ps against 560 to 590 for the rest).
 set branch_repeat [expr {$repeat / 2}]
+# Each branch buffer stands on its own branch, up to a quarter of that distance from the point.
+# R42's 97 branch buffers, BUFx16f all at their points, left 19 clock buffers within 6 um of the
+# H-tree point over partition 1 and put the static drop there at 1.83% on VDD (2.00% on VSS at the
+# east point). A region's gated and ungated branches share a centroid, so the ungated one stands
+# at half the distance.
+set branch_offset [expr {$branch_repeat / 4}]
 set hubs {}
 dict for {name sinks} $groups {
   lassign [centroid $sinks] x y
@@ -382,8 +396,16 @@ dict for {name sinks} $groups {
   if {![dict exists $hubs $point]} {
     dict set hubs $point [trunk_buffer $block $buffer clk_hub_$point $net $start_x $trunk_y x]
   }
-  set branch [trunk_buffer $block $buffer clk_branch_$name [dict get $hubs $point] $start_x $trunk_y x]
-  set reach [trunk_wire $block $buffer clk_trunk_$name $branch $start_x $trunk_y $x $y $branch_repeat]
+  set length [expr {abs($x - $start_x) + abs($y - $trunk_y)}]
+  set offset [expr {min($length / 2, $branch_offset)}]
+  if {[string match *_direct $name]} {
+    set offset [expr {$offset / 2}]
+  }
+  set fraction [expr {$length > 0 ? double($offset) / $length : 0.0}]
+  set branch_x [expr {$start_x + round(($x - $start_x) * $fraction)}]
+  set branch_y [expr {$trunk_y + round(($y - $trunk_y) * $fraction)}]
+  set branch [trunk_buffer $block $tap_master clk_branch_$name [dict get $hubs $point] $branch_x $branch_y x]
+  set reach [trunk_wire $block $buffer clk_trunk_$name $branch $branch_x $branch_y $x $y $branch_repeat]
   set tap [trunk_buffer $block $tap_master clk_tap_$name $reach $x $y x]
   foreach iterm $sinks {
     $iterm disconnect

@@ -42,17 +42,19 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# scan_en is held at 0 for the repairs, as in the repair at global route (grt_repair.tcl): with it
-# free, the setup repair on R34's routed top spent all its passes on the scan enable's tree
+# scan_en is held at 0 for the timing repairs, as in the repair at global route (grt_repair.tcl):
+# with it free, the setup repair on R34's routed top spent all its passes on the scan enable's tree.
+# Its slew is repaired, since sign-off checks it in every mode.
 remove_fillers
 global_route -start_incremental
-set_case_analysis 0 [get_ports scan_en]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
 if {[env_var_equals ECO_SETUP 1]} {
   repair_timing -setup -setup_margin 0 -verbose
 }
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
-  repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}] -verbose
+  source $::env(FLOW_SCRIPTS)/hold_repair.tcl
+  repair_hold_without_clk_req $::env(ECO_HOLD_MARGIN)
 }
 unset_case_analysis [get_ports scan_en]
 detailed_placement

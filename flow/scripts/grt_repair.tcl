@@ -112,8 +112,15 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 
 # Slew and load on the routed lengths: the repair at the tree stage left 1,190 pins above the slew
-# limit once routed (so_r34), on long nets that its placement estimate had kept short
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+# limit once routed (so_r34), on long nets that its placement estimate had kept short.
+# scan_en is free for it, since sign-off checks slew on its tree in every mode: held at 0, its
+# nets were left alone and 223 of R42's 306 slew misses were scan enable pins (so_r42).
+proc repair_electrical {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  set_case_analysis 0 [get_ports scan_en]
+}
+repair_electrical
 # R37's incremental route stopped at its end on an edge usage of 65535 (GRT-0228), after this
 # repair had removed 33 buffers. Buffers now stay, since a net joined by a removal is the likeliest
 # cause; that is not proven.
@@ -121,22 +128,9 @@ if {[env_var_equals GRT_REPAIR_SETUP 1]} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning \
     -skip_buffer_removal -verbose
 }
-# The hold repair leaves clk_req's checks out. With both corners loaded, clk_req's latency up to
-# its gate comes from the fast corner on the early side and from the slow one on the late side, so
-# its crossings read hold misses that neither corner has, and the repair spends every pass on them:
-# R40's on u_cmd_ingress.hold_command[24] at -135 ps, R39's (1 h 25 min, 3 buffers kept) on
-# scan_in[1] into u_cmd_ingress.in_data[69] at -111 ps. Sign-off, one corner a session, reads those
-# two on R39 at +176 and +107 ps at SS and +63 and +70 ps at FF, and times every such check.
 if {[env_var_equals GRT_REPAIR_HOLD 1]} {
-  set divided [get_clocks -quiet clk_req]
-  if {[llength $divided] != 1} {
-    utl::error FLW 930 "No clk_req to leave out of the hold repair"
-  }
-  set_false_path -hold -from $divided
-  set_false_path -hold -to $divided
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
-  unset_path_exceptions -hold -from $divided
-  unset_path_exceptions -hold -to $divided
+  source $::env(FLOW_SCRIPTS)/hold_repair.tcl
+  repair_hold_without_clk_req $::env(HOLD_SLACK_MARGIN)
 }
 detailed_placement
 
@@ -168,4 +162,12 @@ if {[env_var_equals GRT_REPAIR_SETUP 1] && $worst_setup < -[sta::time_ui_sta $::
   detailed_placement
   end_repair_route 2
 }
+
+# Slew again on the rerouted wires. The repair judges the nets that it splits on their Steiner
+# length, and the incremental route takes some of them around the band: in R42, wire32542's output
+# net, 135 um between its two pins, was routed at 446 um and read 0.996 ns of slew at SS (so_r42).
+global_route -start_incremental
+repair_electrical
+detailed_placement
+end_repair_route 3
 unset_case_analysis [get_ports scan_en]
