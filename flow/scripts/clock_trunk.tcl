@@ -231,15 +231,16 @@ foreach iterm [$clock_net getITerms] {
   if {[string match ICG* $cell] && [string match $::env(SCAN_DOMAIN_GATES) [$inst getName]]} {
     # The divider's ICGx1 took 80 to 90 ps at FF and 172 ps at SS into the clk_req tree (R22c, R26)
     $inst swapMaster [$db findMaster $::env(CLOCK_GATE_CELL)]
-    # The gate moves among its registers, and its tap with it. Placement had pulled it toward the
-    # clk_core pin: in R42 it stood at (64, 159) with its registers and tap around (140, 205), and
-    # clk_req's tree ran back over the band to them, 103 ps of clock-pin slew at TT on the command
-    # queue's registers and the lockup latch scan_lockup_3_6.
+    # The gate stands among its registers, and its tap with it. The tree builder moves a tree's
+    # root gate, and R42's ended at (64, 159) with its registers and tap around (140, 205), so that
+    # clk_req's tree ran back over the band to them: 103 ps of clock-pin slew at TT on the command
+    # queue's registers and the lockup latch scan_lockup_3_6. It is fixed below, once legalized.
     set gated [[$inst findITerm GCLK] getNet]
     set loads [lsearch -all -inline -not -exact [$gated getITerms] [$inst findITerm GCLK]]
     if {[llength $loads]} {
       $inst setLocation {*}[centroid $loads]
     }
+    set divider_gate $inst
     lappend divider $iterm
     continue
   } elseif {$cell eq "npb_port"} {
@@ -436,6 +437,8 @@ foreach {name sinks} [list north $north north_direct $north_direct divider $divi
   }
 }
 global_connect
+detailed_placement
+$divider_gate setPlacementStatus FIRM
 
 # Trees on the band and north taps and behind the divider and the ring's clock mux
 # Every other gate now drives at most CLOCK_GATE_DIRECT registers itself, as CLOCK_GATE_CELL. An
