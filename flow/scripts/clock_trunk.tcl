@@ -51,10 +51,53 @@ proc clock_free_point {x y axis master} {
   utl::error FLW 985 "No free point for a clock buffer near $x $y"
 }
 
+# VDD straps on M5, as x and the y range they run over
+set ::clock_straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] eq "M5" && [$box getDY] > [$box getDX]} {
+      lappend ::clock_straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+}
+set ::clock_strap_reach [expr {int(5.4 * $dbu)}]
+set ::clock_site [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# A clock buffer stands across the nearest VDD strap that runs past it, where the macros leave
+# room. R44's H-tree point over partition 1 stood 4.4 um west of its channel's strap, and its two
+# BUFx16f (45 uW) drew their current along the row's rails to it: 12.4 mV there at sign-off,
+# 1.78% (so_r44).
+proc clock_strap_x {x y master} {
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set best $x
+  set away ""
+  foreach strap $::clock_straps {
+    lassign $strap strap_x low high
+    if {$y < $low || $y + $height > $high} {
+      continue
+    }
+    set left [expr {$strap_x - $width / 2}]
+    set left [expr {$left - $left % $::clock_site}]
+    set distance [expr {abs($left - $x)}]
+    if {$distance > $::clock_strap_reach || ($away ne "" && $distance >= $away)} {
+      continue
+    }
+    if {[lindex [clock_free_point $left $y x $master] 0] != $left} {
+      continue
+    }
+    set best $left
+    set away $distance
+  }
+  return $best
+}
+
 # Buffer on a new net, driven from a net, placed at a free point
 # The buffer takes the net's name with _buf: a netlist may not give a cell and a net one name.
 proc trunk_buffer {block master name input x y axis} {
   lassign [clock_free_point $x $y $axis $master] x y
+  set x [clock_strap_x $x $y $master]
   set inst [odb::dbInst_create $block $master ${name}_buf]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
