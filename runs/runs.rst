@@ -590,3 +590,25 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
      -
      -
      - r41_top_hold_scope_channel_patches
+   * - R42e
+     - 2163768 on R42's routed database
+     - npb_top
+     - ECO stage (eco.tcl, setup repair on, hold repair without clk_req's crossings) on a copy of R42's build at 8 threads: 57 slew buffers, 36 cells resized for setup, 188 hold buffers; its detailed route rerouted the whole top in 20 iterations (1 h 25 min); sign-off so_r42e in part (stopped for memory)
+     - so_r42e -111.9 on 10 endpoints (func SS, the same detoured net as R42)
+     -
+     - so_r42e -2.0 at FF on 1, func and shift
+     -
+     - 3 markers after 20 iterations (M3 against VDD at the band's east edge; sign-off lvs reads the short)
+     -
+     - r44_top_ir_slew_divider
+   * - R44
+     - 2163768
+     - npb_top
+     - from R42's tree stage inputs: branch buffers BUFx8 along their branches, slew repair with scan_en free and once more after the reroutes, hold repair without clk_req's crossings only; routed at 12 threads (48 min) and finished; sign-off so_r44 (25 checks pass; open slack, electrical, ir, clocks, record); own clock check: clk_core registers 474.3-583.1 ps, SRAM clock pins 530.8-577.2 ps
+     - sign-off so_r44 -42.1 on 28 endpoints (func SS, port 0's SRAM reads; TT and FF met); global route -32.5 at the stage end (-456.6 before the last slew repair)
+     - so_r44 -387
+     - so_r44 func -13.8 (SS) on 2, -24.0 at FF on 482 (425 of them partitions 0 and 1's link inputs); shift the same
+     - 0 at the end of the global route
+     - 0 (detailed route, 7 iterations)
+     - 9,029.0 (75,650 cells; sign-off 8,587.1)
+     - r44_top_ir_slew_divider

@@ -9,9 +9,9 @@ hardened port partition (`npb_port`) under a top (`npb_top`) with 12 SRAMs,
 clocked at 900 MHz with 2:1 and 4:1 divided clocks and an asynchronous ring
 clock.
 
-![npb_top routed, cells coloured by unit](runs/images/npb_top_r42_final.png)
+![npb_top routed, cells coloured by unit](runs/images/npb_top_r44_final.png)
 
-`npb_top` after routing (run R42, commit 033b2d1, the best routed top so
+`npb_top` after routing (run R44, commit 2163768, the best routed top so
 far): the four partitions along the south edge, the twelve SRAMs above them
 (grey), each port's slot store in the SRAM channels, and the return engine
 (orange) with steering (gold) just north of the band.
@@ -25,13 +25,15 @@ the tables below name R32 for both. The top passes routing, DRC, LVS, IR
 drop, power, crossings, equivalence and the gate-level bench, and misses
 setup by 0.957 ns, hold by 0.092 ns at FF and 0.220 ns in shift, slew and
 capacitance, two port registers' skew and clock-pin slew. Work after the
-release took most of the setup and functional hold misses away: R42
-(so_r42, commit 033b2d1) reads setup -106.4 ps at SS on 23 endpoints and
-hold -25.9 ps at FF on 11, and passes routing, DRC, LVS, crossings, power,
-equivalence and the gate-level bench, but fails static IR drop (VDD 1.83%,
-VSS 2.00% against 1.5%), as "What is open" says. Its record check fails
-too, since `runs/signoff.csv` holds the release's figures until the next
-release records new ones.
+release took most of the setup and functional hold misses away: R44
+(so_r44, commit 2163768) reads setup -42.1 ps at SS on 28 endpoints, slew
+over the limit on 38 pins (306 in R42) and hold -24.0 ps at FF on 482
+endpoints, most of them small misses on partitions 0 and 1's link inputs,
+and passes routing, DRC, LVS, crossings, power, equivalence, mutants and
+the gate-level bench. Static IR drop still fails on VDD (1.78% against 1.5%)
+at one H-tree point, and clock-pin slew on clk_req's tree (104 ps at TT), as
+"What is open" says. Its record check fails too, since `runs/signoff.csv`
+holds the release's figures until the next release records new ones.
 
 ## RTL freeze
 
@@ -53,21 +55,21 @@ slow corner with ideal clocks and estimated wires.
 | single-stream rate | stated as 50 beats per 100 cycles | 50.4 | sign-off bench, so_r32, c42a93c | met on RTL |
 | returned credit counts in a decision | within 8 clk_core cycles | 6 measured, 7 worst case in the model | sign-off bench so_r32; make model, 7c15a15 | met on RTL |
 | steering choice and reservation | two clk_core cycles | asserted in the RTL on every run | bench, so_r32 | met on RTL |
-| setup at SS, 5% OCV | no negative slack | partition +13.0 ps (sign-off so_r32, as so_p25 on R25); top -957 ps, 1,158 endpoints, all but a few through the return engine's merge selects (sign-off so_r32, as so_r31 on R31; R30 -882 ps on 2,007 in so_r30); best since, R38: top -112.9 ps on 61 endpoints, port 0's SRAM reads (sign-off slack check only, so_r38); R39: -175.6 ps on 40, the same class (so_r39); R42: -106.4 ps on 23, the same class, TT -24.5 ps on 1, FF met (so_r42) | so_r32 at c42a93c (release run R32); so_r30 at 11eb349; so_r38 at 4a48de6; so_r39 at 89623b3; so_r42 at 033b2d1 | met in the partition; missed at the top |
-| hold at SS and FF | no negative slack | partition +6.1 ps (sign-off so_r32); top -92 ps at FF in func (414 endpoints) and -220 ps at SS in shift on the ring inputs (sign-off so_r32; R30 -170 ps on 1,800); R38: -79.5 ps at FF in func (442) and -108.4 ps at SS in shift (76) (so_r38); R35: -13.2 ps at FF in func (so_r35); R39: -62.5 ps at FF on 236 and -33.0 ps at SS on 109, in func and in shift alike, partition 2's outputs into its slot store (so_r39); R42: -25.9 ps at FF on 11 and -7.8 ps at SS on 2, scan hops and a lockup latch, func and shift alike (so_r42) | so_r32, so_r30, so_r38 at 4a48de6, so_r35 from d98338d, so_r39 at 89623b3, so_r42 at 033b2d1 | met in the partition; missed at the top |
-| clk_core insertion delay | at most 590 ps in one 100 ps window | partition registers 199.9-242.7 ps behind its pin, mean 206 ps (own check and sign-off, R25); top registers 474.1-641.5 ps and SRAM clock pins 521.3-577.0 ps routed (own clock check at SS on R31's extraction; the flow's two-corner reading gives 444.3-596.8, and 509.5-762.7 in R30, 845-1,397 in R14); R39 routed 495.4-672.7 ps, SRAM clock pins 562.0-590.7 ps (own clock check on so_r39's SS extraction); R42 routed 465.8-580.3 ps, SRAM clock pins 509.1-599.9 ps (own clock check on so_r42's SS extraction) | R25, R31, R30, R14, R39 at 89623b3, R42 at 033b2d1 | met in the partition; missed at the routed top |
-| divided clocks | at most 710 ps | clk_lnk 222.4-246.7 ps (own check, R25); clk_req 581.6-657.2 ps routed (own clock check at SS, R31) | R25, R31 | met |
-| skew per domain and at crossings | at most 100 ps | partition clk_core 42.8 ps, crossings 44.8 ps (own check, R25); top clk_core 167.5 ps routed and clk_core to clk_req up to 131.7 ps at crossings (own clock check, R31; 253.2 ps in R30 and 552.4 in R14 on the flow's reading); port registers up to 56.3 ps from the mean on 2 of 556 (sign-off so_r32, limit 55.6); R38: 63.9 ps on 16 of 556, and clk_core registers up to 766.2 ps routed (flow's final report); R39: port registers within tolerance (so_r39), clk_core skew 177.4 ps and crossings up to 157.4 ps (own clock check); R42: port registers within tolerance, clock-pin slew 100.7 ps at TT on 14 pins (so_r42), clk_core skew 134.1 ps, crossings 74.7 and 86.7 ps (own clock check on so_r42's extraction) | R25, R31, so_r32, R14, so_r38 at 4a48de6, so_r39 at 89623b3, R42 at 033b2d1 | met in the partition; missed at the routed top |
+| setup at SS, 5% OCV | no negative slack | partition +13.0 ps (sign-off so_r32, as so_p25 on R25); top -957 ps, 1,158 endpoints, all but a few through the return engine's merge selects (sign-off so_r32, as so_r31 on R31; R30 -882 ps on 2,007 in so_r30); best since, R38: top -112.9 ps on 61 endpoints, port 0's SRAM reads (sign-off slack check only, so_r38); R39: -175.6 ps on 40, the same class (so_r39); R42: -106.4 ps on 23, the same class, TT -24.5 ps on 1, FF met (so_r42); R44: -42.1 ps on 28, the same class, TT and FF met (so_r44) | so_r32 at c42a93c (release run R32); so_r30 at 11eb349; so_r38 at 4a48de6; so_r39 at 89623b3; so_r42 at 033b2d1; so_r44 at 2163768 | met in the partition; missed at the top |
+| hold at SS and FF | no negative slack | partition +6.1 ps (sign-off so_r32); top -92 ps at FF in func (414 endpoints) and -220 ps at SS in shift on the ring inputs (sign-off so_r32; R30 -170 ps on 1,800); R38: -79.5 ps at FF in func (442) and -108.4 ps at SS in shift (76) (so_r38); R35: -13.2 ps at FF in func (so_r35); R39: -62.5 ps at FF on 236 and -33.0 ps at SS on 109, in func and in shift alike, partition 2's outputs into its slot store (so_r39); R42: -25.9 ps at FF on 11 and -7.8 ps at SS on 2, scan hops and a lockup latch, func and shift alike (so_r42); R44: -24.0 ps at FF on 482, 425 of them partitions 0 and 1's link inputs at about -8.6 ps, and -13.8 ps at SS on 2 (so_r44) | so_r32, so_r30, so_r38 at 4a48de6, so_r35 from d98338d, so_r39 at 89623b3, so_r42 at 033b2d1, so_r44 at 2163768 | met in the partition; missed at the top |
+| clk_core insertion delay | at most 590 ps in one 100 ps window | partition registers 199.9-242.7 ps behind its pin, mean 206 ps (own check and sign-off, R25); top registers 474.1-641.5 ps and SRAM clock pins 521.3-577.0 ps routed (own clock check at SS on R31's extraction; the flow's two-corner reading gives 444.3-596.8, and 509.5-762.7 in R30, 845-1,397 in R14); R39 routed 495.4-672.7 ps, SRAM clock pins 562.0-590.7 ps (own clock check on so_r39's SS extraction); R42 routed 465.8-580.3 ps, SRAM clock pins 509.1-599.9 ps (own clock check on so_r42's SS extraction); R44 routed 474.3-583.1 ps, SRAM clock pins 530.8-577.2 ps, all within 590 ps, window 108.8 ps (own clock check on so_r44's SS extraction) | R25, R31, R30, R14, R39 at 89623b3, R42 at 033b2d1, R44 at 2163768 | met in the partition; missed at the routed top |
+| divided clocks | at most 710 ps | clk_lnk 222.4-246.7 ps (own check, R25); clk_req 581.6-657.2 ps routed (own clock check at SS, R31); R44 560.7-658.7 ps (own clock check on so_r44's SS extraction) | R25, R31, R44 at 2163768 | met |
+| skew per domain and at crossings | at most 100 ps | partition clk_core 42.8 ps, crossings 44.8 ps (own check, R25); top clk_core 167.5 ps routed and clk_core to clk_req up to 131.7 ps at crossings (own clock check, R31; 253.2 ps in R30 and 552.4 in R14 on the flow's reading); port registers up to 56.3 ps from the mean on 2 of 556 (sign-off so_r32, limit 55.6); R38: 63.9 ps on 16 of 556, and clk_core registers up to 766.2 ps routed (flow's final report); R39: port registers within tolerance (so_r39), clk_core skew 177.4 ps and crossings up to 157.4 ps (own clock check); R42: port registers within tolerance, clock-pin slew 100.7 ps at TT on 14 pins (so_r42), clk_core skew 134.1 ps, crossings 74.7 and 86.7 ps (own clock check on so_r42's extraction); R44: port registers within tolerance, clock-pin slew 104.0 ps at TT on 14 pins (so_r44), clk_core skew 108.8 ps, crossings 113.8 and 133.2 ps (own clock check on so_r44's extraction) | R25, R31, so_r32, R14, so_r38 at 4a48de6, so_r39 at 89623b3, R42 at 033b2d1, R44 at 2163768 | met in the partition; missed at the routed top |
 | SLVT share | at most 25% of cells | partition 16.6% (own check, R25); top 7.2% at its tree stage (own check, R22) | R25, R22 | met |
 | utilization | 58% partition, 52% top | 54.9%, 50.0% at placement (5% kept for the tree and repair) | R18, R22 | met at placement |
 | channels | at most 12 um | checked by `make port-plan-check` and `top-plan-check` | R02, CI | met at placement |
-| power | (reported) | partition 10.71 mW (sign-off power, typical corner, so_r32); top 145.7 mW with its four partitions at 10.71 mW each (so_r32; 146.3 in so_r30); R39 149.83 mW (so_r39f), R42 151.61 mW (so_r42) | so_r32, so_r39f at 89623b3, so_r42 at 033b2d1 | reported |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.27% (sign-off ir, so_r32); top VDD 1.24%, VSS 1.45% (sign-off ir, so_r32; R30 VDD 1.682%); R37b: VDD 2.0224% (so_r37b at 374cdfa); R39, on the grid of f88cfb5: VDD 1.5253% at the clock buffers of the H-tree point over partition 1 (so_r39); R42: VDD 1.8283% and VSS 1.998% at the branch buffers crowded at two H-tree points (so_r42) | so_r32, so_r37b, so_r39 at 89623b3, so_r42 at 033b2d1 | met in the release; missed since R37b |
-| routing and layout | no markers, DRC and LVS clean | partition: 0 router markers, sign-off routing, drc, lvs pass (so_r32); top: 0 router markers after 4 iterations, sign-off routing, drc and lvs pass (so_r32); R39 and R42 the same (so_r39f, so_r42) | so_r32, so_r39f at 89623b3, so_r42 at 033b2d1 | met |
+| power | (reported) | partition 10.71 mW (sign-off power, typical corner, so_r32); top 145.7 mW with its four partitions at 10.71 mW each (so_r32; 146.3 in so_r30); R39 149.83 mW (so_r39f), R42 151.61 mW (so_r42), R44 151.20 mW (so_r44) | so_r32, so_r39f at 89623b3, so_r42 at 033b2d1, so_r44 at 2163768 | reported |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.27% (sign-off ir, so_r32); top VDD 1.24%, VSS 1.45% (sign-off ir, so_r32; R30 VDD 1.682%); R37b: VDD 2.0224% (so_r37b at 374cdfa); R39, on the grid of f88cfb5: VDD 1.5253% at the clock buffers of the H-tree point over partition 1 (so_r39); R42: VDD 1.8283% and VSS 1.998% at the branch buffers crowded at two H-tree points (so_r42); R44: VDD 1.775% at one H-tree point's end and hub buffers, 4.4 um from their channel's VDD strap, VSS within the limit (so_r44) | so_r32, so_r37b, so_r39 at 89623b3, so_r42 at 033b2d1, so_r44 at 2163768 | met in the release; missed since R37b |
+| routing and layout | no markers, DRC and LVS clean | partition: 0 router markers, sign-off routing, drc, lvs pass (so_r32); top: 0 router markers after 4 iterations, sign-off routing, drc and lvs pass (so_r32); R39, R42 and R44 the same (so_r39f, so_r42, so_r44) | so_r32, so_r39f at 89623b3, so_r42 at 033b2d1, so_r44 at 2163768 | met |
 | cells | about 22,000 a partition, 15,000 at the top | 29,565 and 29,461 at synthesis; 34,746 in the routed partition (R25) | R01, R25 | over the estimates, explained in R01 |
-| mutants | 85% of 30, 70% of 20 in control logic | partition 28 of 30, 20 of 20 (so_r32); top 29 of 30, 19 of 20; the four survivors proved equivalent (R19, proofs rerun at 2704b6a); so_r39f and so_r42 pass with the same top survivors, 15 and 107 | R16, R19, so_r32, so_r39f, so_r42 | met |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 28 of 30, 20 of 20 (so_r32); top 29 of 30, 19 of 20; the four survivors proved equivalent (R19, proofs rerun at 2704b6a); so_r39f, so_r42 and so_r44 pass with the same top survivors, 15 and 107 | R16, R19, so_r32, so_r39f, so_r42, so_r44 | met |
 | coverage | 90% of lines and branches | passed (3 of 3 items) | so_r32, CI | met |
-| gate-level simulation | every bench run on both netlists, random starts | partition 24 of 24 (so_r32); top 24 of 24 (so_r32, so_r39f, so_r42) | so_r32, so_r39f, so_r42 | met |
+| gate-level simulation | every bench run on both netlists, random starts | partition 24 of 24 (so_r32); top 24 of 24 (so_r32, so_r39f, so_r42, so_r44) | so_r32, so_r39f, so_r42, so_r44 | met |
 
 ## Release 1.0
 
@@ -134,7 +136,16 @@ the run records of R25 and R31 describe its layout.
   misses by 79.5 ps at FF in func and 122.9 ps in shift, and slew is over
   the limit on 237 pins (R38's record). R42 (033b2d1) now reads -106.4 ps
   at SS on 23 endpoints of the same class (so_r42, the record of R41 to
-  R43).
+  R43). Its worst path ran through a 2-pin net that the slew repair at
+  global route had split and its incremental route had taken 446 um around
+  the band for 135 um between its pins (0.996 ns of slew). Since R44 that
+  repair runs once more after the setup rounds' reroutes, and with scan_en
+  free, so that it also sees the scan enable's tree: the stage then ends at
+  -32.5 ps (R42 -256.9), and R44 reads -42.1 ps at SS on 28 endpoints, slew
+  over the limit on 38 pins (R42 306) and capacitance within it (so_r44 at
+  2163768). The worst path is still port 0's odd bank into the output
+  register: that SRAM is clocked 82 ps after the register, and its read data
+  cross the band twice.
 - The top's hold, slew and capacitance. Hold at FF in func is -13.2 ps on 42
   endpoints in so_r35 (release -92 ps on 414), partition 1's outputs into its
   slot store. Hold in scan shift is -287.4 ps at SS on the ring and command
@@ -151,7 +162,11 @@ the run records of R25 and R31 describe its layout.
   stopped in detailed routing, so R35 stays the best routed top (R36's
   record). The ECO stage on
   the routed database repairs in minutes, but its reroute costs about a full
-  detailed route (R34e), so it is off by default (`ECO_LEVELS`). Since R37
+  detailed route (R34e), so it is off by default (`ECO_LEVELS`). On R42's
+  routed top (R42e) it took slew from 306 pins to 97 and hold at FF from 11
+  endpoints to 1, but left setup on the detoured net, rerouted the whole top
+  in 1 h 25 min and ended with 3 markers, one a short that sign-off's LVS
+  check reads (so_r42e, run in part; R44's record). Since R37
   the repair at global route leaves hold alone (in R36 it inserted 6 buffers
   for 1,993 endpoints in 45 min), so functional hold rests on the tree
   stage's repair. R37b's global route then reads hold -100.7 ps even at SS
@@ -209,8 +224,20 @@ the run records of R25 and R31 describe its layout.
   crossings are within 100 ps (own clock check on so_r42's extraction): two
   misses are left, port 3's tag SRAM 9.9 ps past 590 ps and a window of
   134.1 ps. The crowded BUFx16f branch buffers at two H-tree points made the
-  IR drop fail on both rails (so_r42), so the next tree puts them along their
-  branches and back to BUFx8 (the record of R41 to R43).
+  IR drop fail on both rails (so_r42), so since R44 each stands on its own
+  branch, up to 9.4 um out, as a BUFx8. Routed, R44's registers read 474.3
+  to 583.1 ps and its SRAM clock pins 530.8 to 577.2 ps, all within 590 ps,
+  in a window of 108.8 ps; VSS passes and VDD fails at 1.78% on one point,
+  the H-tree's end and hub buffers over partition 1, which stand 4.4 um from
+  their channel's VDD strap. Since 9da9bef every trunk buffer stands across
+  the nearest VDD strap; on R44's database with its clock buffers so moved,
+  the flow's own IR report falls from 10.2 to 6.8 mV on VDD (R46 is the
+  first run with it). clk_req's tree is the other miss: the tree builder
+  moves the divider's gate, which R42 and R44 found 80 um from its
+  registers, so clock-pin slew is 104.0 ps at TT on 14 pins and clk_req
+  crosses clk_core up to 133.2 ps apart (so_r44). Since 1c76ac5 the gate is
+  legalized among its registers and fixed before the tree builder runs (R45
+  on). The record of R42e to R46 has the figures.
 - The hold repairs and clk_req. With the slow and fast corners in one
   session, clk_req's latency up to its gate mixes the corners, so its
   crossings read hold misses that sign-off, one corner a session, does not
@@ -218,7 +245,12 @@ the run records of R25 and R31 describe its layout.
   at SS and +63 ps at FF in sign-off's timing setup on R39). The repairs
   stayed on such an endpoint for every pass in R38 to R40. Since R41 the
   repair at global route leaves clk_req's hold checks out and works through
-  every other endpoint (1,377 in R42); sign-off times them in full. Leaving
+  every other endpoint (1,377 in R42); sign-off times them in full. Since R44
+  it leaves out only clk_req's crossings, since R42's worst hold at sign-off
+  was a path within clk_req (into `scan_lockup_3_6`); the ECO stage uses
+  the same proc (`hold_repair.tcl`). R44's hold misses at FF (482, most of
+  them partitions 0 and 1's link inputs at about -8.6 ps) come after the
+  repair, from the last reroutes and slew repair that it no longer sees. Leaving
   them out of the tree stage's repair too (R43) made that repair insert
   8,460 hold buffers on the placement estimate instead of 2,638 and cost
   setup 430 ps at global route, so it was not kept; that repair still ends
