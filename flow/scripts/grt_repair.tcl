@@ -128,10 +128,6 @@ if {[env_var_equals GRT_REPAIR_SETUP 1]} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning \
     -skip_buffer_removal -verbose
 }
-if {[env_var_equals GRT_REPAIR_HOLD 1]} {
-  source $::env(FLOW_SCRIPTS)/hold_repair.tcl
-  repair_hold_without_clk_req $::env(HOLD_SLACK_MARGIN)
-}
 detailed_placement
 
 # The repairs' 1,500 buffers left one band gcell one track over (R36a), and an incremental route
@@ -168,6 +164,14 @@ if {[env_var_equals GRT_REPAIR_SETUP 1] && $worst_setup < -[sta::time_ui_sta $::
 # net, 135 um between its two pins, was routed at 446 um and read 0.996 ns of slew at SS (so_r42).
 global_route -start_incremental
 repair_electrical
+
+# Hold last, on the rerouted wires. In R44 it ran in the first round, and the reroutes and the slew
+# repair after it left 482 hold misses at FF at sign-off, 425 of them partitions 0 and 1's link
+# inputs at about -8.6 ps (so_r44).
+if {[env_var_equals GRT_REPAIR_HOLD 1]} {
+  source $::env(FLOW_SCRIPTS)/hold_repair.tcl
+  repair_hold_without_clk_req $::env(HOLD_SLACK_MARGIN)
+}
 detailed_placement
 end_repair_route 3
 unset_case_analysis [get_ports scan_en]
