@@ -14,7 +14,8 @@ the checkout, on R38's partition views:
   branches, slew repaired with scan_en free and once more after the
   reroutes at global route, the narrower hold repair scope, 12 threads.
 - R45 (1c76ac5): R44 with the divider's gate fixed among its registers.
-- R46 (9da9bef): R45 with the clock trunk's buffers across the VDD straps.
+- R46 (9da9bef, global route at ffd62b4): R45 with the clock trunk's
+  buffers across the VDD straps, and hold repaired last at global route.
 
 Causes on R42's extraction
 --------------------------
@@ -280,11 +281,15 @@ which does not see the long wire back over the band that R44's routed clk_req
 tree had; the shift hold repair inserts 3,928 buffers (R44 5,023). At global
 route the partitions' mean reads 609.9 ps (R44 550.4 on the same tree stage
 estimate: the global router's H-tree differs between runs by more than the
-tree does), and setup -369.8 ps after the balance.
+tree does), and setup -369.8 ps after the balance. Its hold repair (1,847
+endpoints) then stayed on ``u_cmd_ingress.hold_command[66]/SI`` at -7.0 ps,
+adding and removing buffers, for more than 50 minutes, as R41's had on one
+SRAM input.
 
-R46 (9da9bef) runs from the tree stage with both changes. R45 and R46 were
-not finished within this session; their state at the last commit is in the
-run table.
+R46 runs from 9da9bef's tree stage with both changes, and its global route
+with the hold repair moved after the last slew repair (ffd62b4). R45 and R46
+were not finished within this session; their state at the last commit is in
+the run table.
 
 Not checked, or failed
 ----------------------
@@ -297,8 +302,8 @@ Not checked, or failed
   or rerouted, not by sign-off.
 - The branch balance at global route still flips one branch from round 3 to
   its limit (R44, R45).
-- R44's hold misses at FF come after the hold repair at global route; a
-  second hold pass after the last reroute, or the hold repair moved after it,
-  is the next change there. It was not made in this session.
+- R44's hold misses at FF come after the hold repair at global route. The
+  repair now runs after the last slew repair (ffd62b4); no run has finished
+  with it.
 - The ECO stage stays off: its route costs a whole detailed route and did
   not end clean on R42.

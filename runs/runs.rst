@@ -612,3 +612,25 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
      - 0 (detailed route, 7 iterations)
      - 9,029.0 (75,650 cells; sign-off 8,587.1)
      - r44_top_ir_slew_divider
+   * - R45
+     - 1c76ac5
+     - npb_top
+     - R44 with the divider's gate legalized among its registers and fixed before the tree builder runs; tree stage clk_req 455.0-547.8 ps at SS (estimate), shift hold repair 3,928 buffers; global route partitions' mean 609.9 ps, setup -369.8 after the balance; its hold repair was still on u_cmd_ingress.hold_command[66]/SI (-7.0 ps) after 50 min at the last commit of the session
+     - -369.8 after the balance
+     -
+     -
+     -
+     -
+     -
+     - r44_top_ir_slew_divider
+   * - R46
+     - 9da9bef (global route at ffd62b4)
+     - npb_top
+     - R45 with every clock trunk, hub, branch and tap buffer across the nearest VDD strap, and at global route the hold repair after the last slew repair; in its global route at the last commit of the session
+     -
+     -
+     -
+     -
+     -
+     -
+     - r44_top_ir_slew_divider
