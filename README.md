@@ -250,7 +250,8 @@ the run records of R25 and R31 describe its layout.
   was a path within clk_req (into `scan_lockup_3_6`); the ECO stage uses
   the same proc (`hold_repair.tcl`). R44's hold misses at FF (482, most of
   them partitions 0 and 1's link inputs at about -8.6 ps) come after the
-  repair, from the last reroutes and slew repair that it no longer sees. Leaving
+  repair, from the last reroutes and slew repair that it no longer sees;
+  since ffd62b4 it runs after the last slew repair (R46 on). Leaving
   them out of the tree stage's repair too (R43) made that repair insert
   8,460 hold buffers on the placement estimate instead of 2,638 and cost
   setup 430 ps at global route, so it was not kept; that repair still ends
