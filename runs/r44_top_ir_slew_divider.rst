@@ -123,8 +123,9 @@ The tree stage builds the same 97 taps as R42 (45 channel patches). Its
 estimate puts clk_core at 414.5 to 516.2 ps at SS; its hold repair inserts
 2,295 buffers for 3,792 endpoints (R42 2,638) and the shift hold repair
 5,023 (R42 5,198). Clock buffers within 6 um of each H-tree point, on the
-tree stage's database (R42's routed database in brackets): 13 (18), 15 (24),
-9 (13), 13 (23), 13 (18), 20 (50), 7 (15).
+tree stage's database (R42's routed database in brackets): the ends over
+partitions 0 to 3 13 (18), 15 (24), 9 (13) and 13 (23), the east and west
+splits 13 (18) and 20 (50), and the middle 7 (15).
 
 At global route the partitions' mean reads 550.4 ps (R42 599.7), and the
 balance again flips one branch from round 3 to its limit. The stage's
