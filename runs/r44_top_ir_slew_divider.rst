@@ -285,7 +285,12 @@ estimate: the global router's H-tree differs between runs by more than the
 tree does), and setup -369.8 ps after the balance. Its hold repair (1,847
 endpoints) then stayed on ``u_cmd_ingress.hold_command[66]/SI`` at -7.0 ps,
 adding and removing buffers, for more than 50 minutes, as R41's had on one
-SRAM input.
+SRAM input, and ended at +1.8 ps on its own reading after about an hour. The
+stage ended at -34.3 ps (R44 -32.5). Its stage report (scan_en free) reads
+clk_core at 498.4 to 674.4 ps and clk_req at 474.3 to 600.5 ps at SS, and
+clk_core to clk_req crossings up to 111.9 ps apart (R44's: 493.4 to 649.3,
+493.9 to 617.4 and 64.6 ps); the global-route estimate of the H-tree is the
+late part, as in R39 and R40, so R45 is judged once routed.
 
 R46 runs from 9da9bef's tree stage with both changes, and its global route
 with the hold repair moved after the last slew repair (ffd62b4). R45 and R46

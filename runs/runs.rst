@@ -615,11 +615,11 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
    * - R45
      - 1c76ac5
      - npb_top
-     - R44 with the divider's gate legalized among its registers and fixed before the tree builder runs; tree stage clk_req 455.0-547.8 ps at SS (estimate), shift hold repair 3,928 buffers; global route partitions' mean 609.9 ps, setup -369.8 after the balance; its hold repair was still on u_cmd_ingress.hold_command[66]/SI (-7.0 ps) after 50 min at the last commit of the session
-     - -369.8 after the balance
+     - R44 with the divider's gate legalized among its registers and fixed before the tree builder runs; tree stage clk_req 455.0-547.8 ps at SS (estimate), shift hold repair 3,928 buffers; global route partitions' mean 609.9 ps, its hold repair stayed on u_cmd_ingress.hold_command[66]/SI (-7.0 ps) for more than 50 min and ended at +1.8 ps; stage report clk_core 498.4-674.4 ps, clk_req 474.3-600.5 ps; in detailed routing at the last commit of the session
+     - -34.3 at the end of the global route stage (-369.8 after the balance)
      -
-     -
-     -
+     - -129.1 at FF on 326 (stage report, scan_en free, clk_req's crossings in)
+     - congested after each repair round's incremental route (GRT-0115), left to the detailed router
      -
      -
      - r44_top_ir_slew_divider
