@@ -21,9 +21,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk_lnk]
 
 # Test inputs
 # test_mode reaches no logic in the partition (the ring clock mux is at the top), so it takes no
-# case analysis. Sign-off's functional mode holds scan_en low. In the flow scan_en stays free with
-# the whole cycle, so that shift paths get their hold repair in the same pass.
-if {[info exists ::env(SIGNOFF_MODE)]} {
+# case analysis. scan_en is held low, because shift is timed as a mode of its own. The flow's own
+# sessions set FLOW_SCAN_EN_FREE and keep scan_en free with the whole cycle, so that shift paths
+# get their hold repair in the same pass.
+if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 

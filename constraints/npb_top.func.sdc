@@ -25,12 +25,12 @@ set_clock_uncertainty -setup 300 [get_clocks clk_ring]
 set_clock_uncertainty -hold 8 [get_clocks clk_ring]
 
 # Test inputs
-# test_mode is held low because shift is timed as a mode of its own; it also keeps clk_core off
-# the ring registers' clock mux. Sign-off's functional mode holds scan_en low too. In the flow
-# scan_en stays free with the whole cycle, so that shift paths get their hold repair in the same
+# test_mode and scan_en are held low, because shift is timed as a mode of its own. test_mode also
+# keeps clk_core off the ring registers' clock mux. The flow's own sessions set FLOW_SCAN_EN_FREE
+# and keep scan_en free with the whole cycle, so that shift paths get their hold repair in the same
 # pass.
 set_case_analysis 0 [get_ports test_mode]
-if {[info exists ::env(SIGNOFF_MODE)]} {
+if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 

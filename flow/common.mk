@@ -3,6 +3,10 @@
 export PLATFORM = asap7
 export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 
+# The functional constraints hold scan_en low unless this is set. The flow's sessions keep it
+# free, so that repair sees the shift paths and the scan enable's tree.
+export FLOW_SCAN_EN_FREE = 1
+
 # Synthesis at the slow corner
 export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC

@@ -31,7 +31,10 @@ module npb_cmd_ingress
   localparam int ENTRY_WIDTH = CMD_WIDTH + 10;
 
   logic                   req_sync_rst;
+  logic                   req_sync_rst_next;
+  logic                   hold_seen;
   logic                   req_rst;
+  logic                   req_rst_next;
   logic                   accept;
   logic                   in_clk;
   logic                   in_valid;
@@ -54,11 +57,19 @@ module npb_cmd_ingress
   npb_reset_sync u_req_reset (
     .clk       (clk_req),
     .rst_n_raw (rst_req_n),
-    .rst       (req_sync_rst)
+    .rst       (req_sync_rst),
+    .rst_next  (req_sync_rst_next)
   );
 
-  // The core sequencer holds the command link in reset around every core reset.
-  assign req_rst = req_sync_rst | lnk_hold;
+  // The core sequencer holds the command link in reset around every core reset. Its
+  // hold is registered on clk_req first, so that cmd_ready falls one clk_req edge
+  // before the command link enters reset, whichever source starts it.
+  always_ff @(posedge clk_req) begin
+    hold_seen <= lnk_hold;
+  end
+
+  assign req_rst = req_sync_rst | hold_seen;
+  assign req_rst_next = req_sync_rst_next | lnk_hold;
 
   // Input register
   assign accept = cmd_valid & cmd_ready;
@@ -112,13 +123,11 @@ module npb_cmd_ingress
     assign entry[i] = stored;
   end
 
-  // cmd_ready is a register, so it also counts the command in the input register.
   always_ff @(posedge clk_req) begin
     if (req_rst) begin
       write_ptr <= 2'd0;
       read_ptr <= 2'd0;
       count <= 3'd0;
-      cmd_ready <= 1'b0;
     end else begin
       if (push) begin
         write_ptr <= write_ptr + 2'd1;
@@ -127,6 +136,14 @@ module npb_cmd_ingress
         read_ptr <= read_ptr + 2'd1;
       end
       count <= count_next;
+    end
+  end
+
+  // cmd_ready is a register, so it also counts the command in the input register.
+  always_ff @(posedge clk_req) begin
+    if (req_rst || req_rst_next) begin
+      cmd_ready <= 1'b0;
+    end else begin
       cmd_ready <= ({1'b0, count_next} + {3'd0, accept}) <= 4'd3;
     end
   end

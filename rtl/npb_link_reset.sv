@@ -5,7 +5,8 @@ module npb_link_reset (
   input  logic lnk_hold,
   input  logic enable,
   output logic link_active,
-  output logic link_reset
+  output logic link_reset,
+  output logic link_stop
 );
 
   logic       pin_reset;
@@ -17,7 +18,10 @@ module npb_link_reset (
   npb_reset_sync u_sync (
     .clk       (clk_lnk),
     .rst_n_raw (rst_lnk_n),
-    .rst       (pin_reset)
+    .rst       (pin_reset),
+    // verilator lint_off PINCONNECTEMPTY
+    .rst_next  ()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   // Retime the clk_core sources
@@ -31,18 +35,18 @@ module npb_link_reset (
   // The reset is held for four clk_lnk cycles after its last source ends, however
   // short the source was. A command steered just before hr_link_up fell reaches the
   // queue a few clk_core cycles later and must still find the link down.
+  // link_stop is the reset of the next cycle, so that lc_req_valid can fall at the
+  // edge at which link_active falls.
+  assign link_stop = source | (settle != 2'd3);
+
   always_ff @(posedge clk_lnk) begin
     if (source) begin
       settle <= '0;
-      link_active <= 1'b0;
-      link_reset <= 1'b1;
-    end else begin
-      if (settle != 2'd3) begin
-        settle <= settle + 2'd1;
-      end
-      link_active <= (settle == 2'd3);
-      link_reset <= (settle != 2'd3);
+    end else if (settle != 2'd3) begin
+      settle <= settle + 2'd1;
     end
+    link_active <= ~link_stop;
+    link_reset <= link_stop;
   end
 
 endmodule

@@ -5,7 +5,7 @@
 // slot keeps complete, error and waiting bits and its stamp, and a waiting slot is
 // released when the commit count reaches its stamp. Slots of commands that were in the
 // queue while the link logic was in reset count as ready, with an error mark where they
-// were not yet ready.
+// were not yet ready when it went down.
 module npb_order (
   input  logic        clk_core,
   input  logic        clk_lnk,
@@ -181,6 +181,9 @@ module npb_order (
 
     assign slot_stamp[i] = stored;
 
+    // A slot still waiting when the link goes down takes the error mark for good. Its
+    // write was dropped with the controller's state, and the commit count starts again
+    // from zero, so the stamp must not be compared after that.
     always_ff @(posedge clk_core) begin
       if (core_reset || done_select[i]) begin
         complete[i] <= 1'b0;
@@ -188,9 +191,12 @@ module npb_order (
         waiting[i] <= 1'b0;
       end else if (mark_select[i]) begin
         complete[i] <= 1'b1;
-        error[i] <= mark_error;
-        waiting[i] <= mark_waits;
+        error[i] <= mark_error | (mark_waits & link_down);
+        waiting[i] <= mark_waits & ~link_down;
       end else if (slot_stamp[i] == commit_count) begin
+        waiting[i] <= 1'b0;
+      end else if (link_down && waiting[i]) begin
+        error[i] <= 1'b1;
         waiting[i] <= 1'b0;
       end
     end

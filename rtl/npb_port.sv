@@ -138,7 +138,9 @@ module npb_port #(
   // Link reset
   logic link_active;
   logic link_reset;
+  logic link_stop;
   logic link_down;
+  logic request_stop;
 
   npb_link_reset u_link_reset (
     .clk_lnk     (clk_lnk),
@@ -146,11 +148,15 @@ module npb_port #(
     .lnk_hold    (lnk_hold),
     .enable      (enable),
     .link_active (link_active),
-    .link_reset  (link_reset)
+    .link_reset  (link_reset),
+    .link_stop   (link_stop)
   );
 
   assign lc_active = link_active;
   assign link_down = ~hr_link_up;
+
+  // lc_req_valid falls with lc_active, one edge before the rest of the link logic
+  assign request_stop = link_reset | link_stop;
 
   // Link input registers
   logic         cpl_valid;
@@ -339,7 +345,7 @@ module npb_port #(
 
   npb_hdr_build u_hdr_build (
     .clk_lnk      (clk_lnk),
-    .link_reset   (link_reset),
+    .link_reset   (request_stop),
     .cfg_req_id   (req_id),
     .issue        (issue),
     .block        (block),

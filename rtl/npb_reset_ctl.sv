@@ -22,7 +22,10 @@ module npb_reset_ctl (
   npb_reset_sync u_sync (
     .clk       (clk_core),
     .rst_n_raw (rst_core_n),
-    .rst       (core_request)
+    .rst       (core_request),
+    // verilator lint_off PINCONNECTEMPTY
+    .rst_next  ()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   // Request delayed by the lead time

@@ -4,7 +4,8 @@
 module npb_reset_sync (
   input  logic clk,
   input  logic rst_n_raw,
-  output logic rst
+  output logic rst,
+  output logic rst_next
 );
 
   logic stage1;
@@ -18,5 +19,9 @@ module npb_reset_sync (
   end
 
   assign rst = ~stage3;
+
+  // What rst will be after the next edge, for handshake outputs that must fall
+  // one edge before the logic behind them enters reset
+  assign rst_next = ~stage2;
 
 endmodule

@@ -36,6 +36,7 @@ module npb_ring_node
 
   logic                  ring_clk;
   logic                  ring_rst;
+  logic                  ring_rst_next;
   logic [RING_WIDTH-1:0] message;
   logic                  held;
   logic                  request;
@@ -72,7 +73,8 @@ module npb_ring_node
   npb_reset_sync u_ring_reset (
     .clk       (ring_clk),
     .rst_n_raw (rst_ring_n),
-    .rst       (ring_rst)
+    .rst       (ring_rst),
+    .rst_next  (ring_rst_next)
   );
 
   npb_sync u_ack_sync (
@@ -109,6 +111,8 @@ module npb_ring_node
 
   // An acknowledge from before a ring reset can still be in its synchronizer, so
   // the node waits two cycles after the reset before it takes a message.
+  // ring_in_ready falls one edge before the reset acts, so that no message is taken
+  // at the edge that clears the node.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       held <= 1'b0;
@@ -120,7 +124,7 @@ module npb_ring_node
       held <= held_next;
       request <= request_next;
       ring_out_valid <= (accept & ~own_message) | served | (ring_out_valid & ~sent);
-      ring_in_ready <= ~held_next & ~request_next & ~ack_seen & settle[1];
+      ring_in_ready <= ~held_next & ~request_next & ~ack_seen & settle[1] & ~ring_rst_next;
       settle <= {settle[0], 1'b1};
     end
   end

@@ -21,7 +21,8 @@ if {![file exists $sdc]} {
   error "no constraints $sdc"
 }
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $check_mode
+# Constraints as handed off, scan_en held in func
+unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl

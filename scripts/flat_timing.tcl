@@ -70,8 +70,8 @@ if {[catch {
     }
   }
 
-  # Constraints of the top
-  set ::env(SIGNOFF_MODE) $mode
+  # Constraints of the top, as handed off
+  unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
   set ::clock_tree_built 1
   read_sdc constraints/npb_top.$mode.sdc
 
