@@ -181,9 +181,9 @@ module npb_order (
 
     assign slot_stamp[i] = stored;
 
-    // A slot still waiting when the link goes down takes the error mark for good. Its
-    // write was dropped with the controller's state, and the commit count starts again
-    // from zero, so the stamp must not be compared after that.
+    // A slot that is not ready when the link goes down takes the error mark for good,
+    // also when its request's end is still on its way. The stamp of a waiting slot
+    // must not be compared after that, because the commit count starts again from zero.
     always_ff @(posedge clk_core) begin
       if (core_reset || done_select[i]) begin
         complete[i] <= 1'b0;
@@ -191,12 +191,12 @@ module npb_order (
         waiting[i] <= 1'b0;
       end else if (mark_select[i]) begin
         complete[i] <= 1'b1;
-        error[i] <= mark_error | (mark_waits & link_down);
+        error[i] <= mark_error | link_down;
         waiting[i] <= mark_waits & ~link_down;
-      end else if (slot_stamp[i] == commit_count) begin
-        waiting[i] <= 1'b0;
       end else if (link_down && waiting[i]) begin
         error[i] <= 1'b1;
+        waiting[i] <= 1'b0;
+      end else if (slot_stamp[i] == commit_count) begin
         waiting[i] <= 1'b0;
       end
     end
