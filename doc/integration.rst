@@ -204,17 +204,67 @@ starts at a clk_lnk edge (lcK_phase high), and the block's link outputs change
 only in that cycle, which the testbench asserts on every run.
 
 In shift mode (clk_core at 10 ns, test_mode and scan_en held high) every port
-but the resets has 2,000 ps outside the block against clk_core, and the resets
-are bounded to 10,000 ps.
+but scan_en and the resets has 2,000 ps outside the block against clk_core,
+and scan_en and the resets are bounded to 10,000 ps.
 
 Resets
 ------
 
 rst_core_n, rst_req_n, rst_ring_n and rst_lnk_n[3:0] are active low and may
 change at any time. Each pin feeds only the reset synchronizer of its domain,
-which acts within three cycles of that domain's clock, because the flops have
-no asynchronous reset. What each reset clears and what is seen at the ports
-is specified in Pleione-NPB interface, section "Resets".
+three flops on that domain's clock, because the flops have no asynchronous
+reset. A low pulse surely acts when it covers a rising edge of its domain's
+clock with setup and hold met there. A pulse that covers none may be ignored.
+What each reset clears and what is seen at the ports is specified in
+Pleione-NPB interface, section "Resets".
+
+The table gives when the ports follow. Edges are those of the domain's clock,
+counted from the first one that samples the pin's new level (edge 1). For a
+port enable they are clk_core edges, counted from the one at which PORT_CTRL[K]
+takes the write (edge 0).
+
+.. list-table:: reset timing at the ports
+   :header-rows: 1
+   :widths: 16 10 30 22 22
+
+   * - reset
+     - clock
+     - after the fall
+     - logic cleared
+     - after the rise
+   * - rst_req_n
+     - clk_req
+     - cmd_ready falls at edge 3
+     - command link at edge 4
+     - cmd_ready rises at edge 4
+   * - rst_ring_n
+     - clk_ring
+     - ring_in_ready falls at edge 3
+     - ring transport at edge 4, where ring_out_valid falls
+     - ring_in_ready rises at edge 6
+   * - rst_lnk_n[K]
+     - clk_lnk
+     - lcK_active and lcK_req_valid fall at edge 4 (the seventh or eighth
+       clk_core edge)
+     - port K's link logic at edge 5
+     - lcK_active rises at edge 7
+   * - PORT_CTRL[K].enable
+     - clk_core
+     - when cleared, lcK_active and lcK_req_valid fall at edge 4 or 5
+     - port K's link logic two edges later
+     - when set, lcK_active rises at edge 10 or 11
+   * - rst_core_n
+     - clk_core
+     - the core reset sequencer raises lnk_hold at edge 4. cmd_ready falls
+       at the next clk_req edge (5 to 8), every lcK_active and lcK_req_valid
+       at the second clk_lnk edge after edge 4 (7 or 8)
+     - command link and link logic one clk_req or clk_lnk edge after their
+       outputs fall, core logic at edge 13, where ret_valid falls
+     - cmd_ready rises at a clk_req edge between edges 32 and 35. Every port
+       stays disabled until the ring enables it.
+
+A transfer taken up to the edge at which its ready falls may be lost to the
+reset, as a command taken at edge 3 of rst_req_n is.
 
 A power-up that matches the testbench runs as follows:
 
@@ -381,8 +431,11 @@ the level's final database.
    * - LEVEL.func.sdc, LEVEL.shift.sdc
      -
      - func, shift
-     - the constraints by mode as the flow and sign-off read them. They
-       source the sign-off tool's helper (``/opt/signoff/sdc.tcl``) for
+     - the constraints by mode as sign-off reads them. The top's func file
+       holds test_mode at 0. Both func files hold scan_en at 0 unless the
+       environment variable FLOW_SCAN_EN_FREE is set, which only the flow's
+       own sessions do, so that repair sees the shift paths. They source the
+       sign-off tool's helper (``/opt/signoff/sdc.tcl``) for
        ``at_mean_arrival``.
    * - SHA256SUMS
      -

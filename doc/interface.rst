@@ -181,7 +181,8 @@ Command link (north edge, clk_req)
 The request address on port K is ``BAR_BASE[K] + offset`` (64 bits, modulo
 2^64). BAR bases are 4 KB aligned, so the 512-byte split, the 128-byte slots
 and the 64-byte return beats follow the offset's low 12 bits on every port. A
-command may cross 4 KB boundaries (the block splits it).
+command may cross 4 KB boundaries (the block splits it), but its offset plus
+its length must not exceed 2^64.
 
 For a command at offset ``a`` of ``L`` bytes, with ``e = a + L - 1``:
 
@@ -427,12 +428,14 @@ Rules the link controller keeps
   credit, arrival or commit. After ``lcK_active`` rises it returns the port's
   NPH allowance as credits. The block takes every link input from the first
   clk_lnk cycle with ``lcK_active`` high.
-- The completions of one request arrive in address order. Every completion but
-  the last ends on a 64-byte boundary. A completion timeout is reported as a
-  completion with Status CA and no data for the request's tag.
+- The completions of a request arrive only after the controller has taken the
+  request, and in address order. Every completion but the last ends on a
+  64-byte boundary. A completion timeout is reported as a completion with
+  Status CA and no data for the request's tag.
 - A credit is returned some time after a request has been taken.
 - ``lcK_pw_commit`` commits posted writes in arrival order, and never more than
-  have arrived. At most 127 posted writes are arrived and not committed.
+  have arrived, counting one that arrives in the same clk_lnk cycle. At most
+  127 posted writes are arrived and not committed.
 
 How the block treats completions
 """"""""""""""""""""""""""""""""
@@ -443,23 +446,25 @@ port. Its request is then checked:
 - For every outstanding tag the block keeps where the request's next
   completion must start. That is the request's first byte until a completion
   has been taken, and then the byte after the payload taken so far. A
-  completion is a byte count mismatch unless its Byte Count equals the bytes
-  the request still owes (the request's bytes minus the payload bytes already
-  taken) and its Lower Address equals bits 6:0 of the next byte's address.
+  completion of any Status is a byte count mismatch unless its Byte Count
+  equals the bytes the request still owes (the request's bytes minus the
+  payload bytes already taken) and its Lower Address equals bits 6:0 of the
+  next byte's address.
 - The completion is the last of its request when Status is SC and
   ``Byte Count <= 4 * Length - LowerAddress[1:0]``. A completion with Status SC
   that is not the last must end on a 64-byte boundary, or it is a byte count
   mismatch too.
-- Payload beyond the request's last byte is dropped, and counted in
-  ``ERR_COUNT``.
+- Payload beyond the request's last byte is dropped. A completion that carries
+  a whole DW after the DW holding the request's last byte counts once in
+  ``ERR_COUNT``. The unused bytes of the request's last DW are not excess.
 
 A request ends in error on a Status other than SC, or on a byte count
 mismatch. All of its slots become complete with the error mark. Its tag is
-free again at once after a Status of UR, CRS or any value other than CA; after
-CA (which may be a timeout, after which a late completion can still come) or a
-byte count mismatch the tag is withheld until the port's next link reset. A
-completion whose tag is not outstanding is dropped and counted in
-``DROP_COUNT``.
+free again at once after a Status of UR, CRS or any value other than CA, as
+long as the completion is not also a byte count mismatch. After CA (which may
+be a timeout, after which a late completion can still come) or a byte count
+mismatch the tag is withheld until the port's next link reset. A completion
+whose tag is not outstanding is dropped and counted in ``DROP_COUNT``.
 
 For example, take a 256-byte request at offset 0x000 of a 512-byte block. If
 its second 128-byte part comes first (Byte Count 128, Lower Address 0x00), that
@@ -557,9 +562,10 @@ updates the register, a read takes its value into the data field, and the
 message is passed on with done set. Every other message is passed on unchanged.
 Messages leave in the order they came. The node holds one message at a time,
 and serves it through a handshake with clk_core that takes a few clk_ring
-cycles; while clk_core logic is in reset the message waits.
+cycles. While clk_core logic is in reset, a message that the node serves waits,
+and so do the messages behind it. Other messages pass.
 
-.. list-table:: registers (K = 0 to 3)
+.. list-table:: registers (K = 0 to 3, port registers at 0x00 to 0x34)
    :header-rows: 1
 
    * - address
@@ -567,27 +573,27 @@ cycles; while clk_core logic is in reset the message waits.
      - bits
      - reset
      - meaning
-   * - 0x10K+0
+   * - 0x10 x K + 0
      - PORT_CTRL[K]
      - 0 enable, 15:8 quota, 23:16 nph
      - 0x00004000
      - port enable, steering weight (0: port not used), NPH allowance (0: unlimited)
-   * - 0x10K+1
+   * - 0x10 x K + 1
      - BAR_LO[K]
-     - 31:12 (11:0 read as 0)
+     - 31:12
      - 0
      - BAR base bits 31:12
-   * - 0x10K+2
+   * - 0x10 x K + 2
      - BAR_HI[K]
      - 31:0
      - 0
      - BAR base bits 63:32
-   * - 0x10K+3
+   * - 0x10 x K + 3
      - IDS[K]
      - 15:0 requester ID, 31:16 device ID
      - 0
      - REQ_ID[K] for requests, DEV_ID[K] for IDO ordering
-   * - 0x10K+4
+   * - 0x10 x K + 4
      - COUNT[K]
      - 15:0 DROP_COUNT, 31:16 ERR_COUNT
      - 0
@@ -598,10 +604,12 @@ cycles; while clk_core logic is in reset the message waits.
      - 0x4E50_0001
      - read only
 
-Reads of other addresses return 0 and writes to them are ignored. The
-registers are reset by ``rst_core_n``. ``PORT_CTRL`` should be changed only
-while the port is disabled: the allowance is sampled when the port's link logic
-becomes active.
+Bits that the table does not list read as 0 and ignore writes. Reads of other
+addresses return 0 and writes to them are ignored. The registers are reset by
+``rst_core_n``. Apart from its enable bit, a port's registers should be changed
+only while the port is disabled, because the allowance is sampled when the
+port's link logic becomes active, and a request sent between the two writes of
+a new base would take a mixed one.
 
 Steering
 """"""""
@@ -613,12 +621,13 @@ queue has a free entry, and it has at least ``min(n_req, nph)`` free credits
 eligible ports the block picks the one with the largest score
 ``quota * min(credit headroom, tag headroom, slot headroom)``, each headroom
 taken after this command's needs and limited to 255 (credits as counted, or 255
-when unlimited; tags as counted; slots times two). Ties go round robin. A
-slot is free again once its beats have been read from the buffer, which may be
-before they leave on the return stream while ``ret_ready`` is low; a queue
-entry is free again when the command's last beat has been read. Which
-port serves a command is otherwise free; a port with quota 0 or disabled gets
-no command.
+when unlimited; tags as counted; slots times two). Ties go to the first tied
+port after the one chosen last, in the cyclic order 0, 1, 2, 3 (port 0 first
+after ``rst_core_n``). A slot is free again once its beats have been read from
+the buffer, which may be before they leave on the return stream while
+``ret_ready`` is low; a queue entry is free again when the command's last beat
+has been read. Which port serves a command is otherwise free; a port with
+quota 0 or disabled gets no command.
 
 Resets
 """"""
@@ -651,14 +660,24 @@ domain. No port takes a transfer while the logic behind it is in reset.
      - the ring transport
      - ring_in_ready and ring_out_valid low; a held message is lost
 
-A low pulse of ``rst_core_n`` that covers one clk_core rising edge, with that
-edge's setup and hold met, resets the whole core, the command link and every
-port's link logic. ``cmd_ready`` and every
+However short, a pulse of ``rst_core_n`` that acts resets the whole core, the
+command link and every port's link logic. ``cmd_ready`` and every
 ``lcK_active`` fall before the core logic is reset, and rise after it leaves
 reset. Clearing ``PORT_CTRL[K].enable`` acts on port K as a link reset does.
+The cycles from each reset to the ports, and the shortest pulse that surely
+acts, are given in Pleione-NPB integration notes, section "Resets".
 
-A command that is lost returns no beat. Every other command returns whole,
-once. Commands taken in the first cycle after a reset ends are served as usual.
+A lost command returns no beat once the reset has acted, so a command whose
+beats are leaving when ``rst_core_n`` acts stops part way. Every other command
+returns whole, once. Commands taken in the first cycle after a reset ends are
+served as usual.
+
+At a link reset, a slot is judged ready or not at the clk_lnk edge at which
+``lcK_active`` falls. Completions and commits that the port takes at that edge,
+or at one of the five edges before it, may or may not count toward a slot being
+ready, and a slot that is not counted ready carries ``ret_error`` on every beat.
+A completion whose sop beat the port takes at the edge at which ``lcK_active``
+falls, or at one of the four before it, is not counted in ``COUNT[K]``.
 
 Throughput
 """"""""""
@@ -750,3 +769,9 @@ register at the fifth clk_core edge after the launch edge.
      - clock, phase, resets and scan. core_rst (clk_core, active high)
        resets the partition's clk_core logic; lnk_hold (clk_core, active
        high) holds its link logic in reset; rst_lnk_n is the raw pin
+
+``rel_head_slot`` is the head command's first slot. The allocation pointer and
+the return pointer start at slot 0 after ``core_rst``. Once high,
+``rel_slot_ready`` and ``rel_slot_error`` of a slot stay high until the slot is
+released, for the second slot (``rel_slot_ready[1]``, ``rel_slot_error[1]``)
+as for the first.

@@ -308,12 +308,13 @@ interface, section "How the block treats completions") ends the request. All of
 its slots become complete with the error mark, and their beats carry
 ``ret_error``. This is what keeps a UR without data from blocking its stream
 for good (DR-6). After UR, CRS or any status other than CA the tag is free at
-once. After CA or a mismatch the tag is withheld until the port's next link
-reset, because CA also reports a timeout and a late completion for that tag can
-still arrive. A reused tag would take the old completion for the new request
-and return the wrong data without an error (R2-3). A completion for a tag that
-is not outstanding is dropped and counted in DROP_COUNT, and payload beyond the
-request's end is dropped and counted in ERR_COUNT.
+once, unless the completion is also a mismatch. After CA or a mismatch the
+tag is withheld until the port's next link reset, because CA also reports a
+timeout and a late completion for that tag can still arrive. A reused tag
+would take the old completion for the new request and return the wrong data
+without an error (R2-3). A completion for a tag that is not outstanding is
+dropped and counted in DROP_COUNT, and payload beyond the request's end is
+dropped and counted in ERR_COUNT.
 
 A completion must not overtake the posted writes that arrived ahead of it.
 When a request's last completion arrives, its slots take a release stamp from
@@ -454,11 +455,15 @@ path. Slot and queue frees come from the return engine inside the top.
 Counting from the block's capture edge and retrying a waiting command only
 after a clk_req edge, as the first plan did, gave 9 to 11 cycles (DR-4).
 
-The dispatch latency, from the S2 close to lcK_req_valid of the command's first
-request, is 10 clk_core cycles when the port's splitter is idle and holds the
-credit. The bench subtracts it from the time between lcK_cred and the request
-that the credit released, so that the credit path is checked from outside
-the block.
+The dispatch latency, from the S2 close to the edge that launches
+lcK_req_valid of the command's first request, is 8 clk_core cycles when the
+port's splitter is idle and S2 closes at a clk_lnk edge, as at edge 6 above.
+The request then goes out at edge 14. S2 closing between clk_lnk edges adds a
+cycle. Checked from the ports, the request that a returned credit releases
+must therefore be launched within 16 clk_core cycles of lcK_cred. The credits
+run counts to the clk_lnk edge at which the controller first sees
+lcK_req_valid, two cycles after the launch, so it takes off 10. It reports
+credit_to_header_cycles 16 and credit_decision_cycles 6.
 
 Clocks
 ------
