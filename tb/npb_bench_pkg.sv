@@ -167,6 +167,7 @@ package npb_bench_pkg;
     int ready_percent;
     int latency_min;
     int latency_max;
+    bit ready_while_inactive;
     int gap_percent;
     int split;
     bit reorder;
@@ -186,6 +187,7 @@ package npb_bench_pkg;
       ready_percent = 100;
       latency_min = 40;
       latency_max = 80;
+      ready_while_inactive = 0;
       gap_percent = 0;
       split = SPLIT_128;
       reorder = 0;
@@ -270,6 +272,7 @@ package npb_bench_pkg;
   int ring_posted;
   int ring_received;
   logic [31:0] ring_read_data[int];
+  real ring_accept_ns;
 
   function automatic int port_allowance(int port);
     return int'(port_ctrl[port][23:16]);
@@ -326,6 +329,7 @@ package npb_bench_pkg;
       ring_posted = 0;
       ring_received = 0;
       ring_read_data.delete();
+      ring_accept_ns = 0.0;
     endfunction
 
     // Ports disabled and counters cleared by rst_core_n; BAR and IDs stay as they were until

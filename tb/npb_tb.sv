@@ -133,6 +133,8 @@ module npb_tb;
   bit [3:0] active_low_seen;
   bit return_low_seen;
   logic hold_exempt;
+  logic [2:0] req_reset_history;
+  logic [2:0] ring_reset_history;
 
   npb_top dut (
     .clk_core(clk_core),
@@ -484,6 +486,27 @@ module npb_tb;
     end
   end
 
+  // Handshakes at the edge at which a reset synchronizer's third stage takes the command link or
+  // the ring transport into reset. The histories hold the pin as sampled at the last three edges
+  // of the domain's clock, and start out high so that they judge only edges seen while checking.
+  always @(posedge clk_core) begin
+    if (checking && req_edge) begin
+      if (!req_reset_history[2] && cmd_ready) begin
+        fail("cmd_ready high at a clk_req edge at which the command link is in reset");
+      end
+      req_reset_history = {req_reset_history[1:0], pin_rst_req_n};
+    end
+  end
+
+  always @(posedge clk_ring) begin
+    if (checking) begin
+      if (!ring_reset_history[2] && ring_in_ready) begin
+        fail("ring_in_ready high at a clk_ring edge at which the ring transport is in reset");
+      end
+      ring_reset_history = {ring_reset_history[1:0], pin_rst_ring_n};
+    end
+  end
+
   // Watchdog
   always @(posedge clk_core) begin
     if (cycle > CYCLE_LIMIT) begin
@@ -759,9 +782,11 @@ module npb_tb;
     req_reset_start = cycle + 1;
     req_watch = 1;
     ready_low_seen = 0;
-    // Commands taken until rst_req_n has passed its three-stage synchronizer may be lost
+    // Commands taken until rst_req_n has passed its three-stage synchronizer may be lost. The
+    // pin falls half a cycle after this edge, so a command taken at req_reset_start + 12 or later
+    // is more than three clk_req cycles behind it and must be served.
     mark_unclaimed_may_be_lost();
-    lose_window_end = cycle + 17;
+    lose_window_end = req_reset_start + 12;
     cycles(length);
     rst_req_n <= 1;
     note($sformatf("rst_req_n low for %0d cycles", length));
@@ -798,6 +823,8 @@ module npb_tb;
     end
     core_watch = 0;
     req_watch = 0;
+    req_reset_history = '1;
+    ring_reset_history = '1;
     cycles(4);
     div_sync <= 1;
     cycles(1);
@@ -1804,6 +1831,71 @@ module npb_tb;
     req_reset(4);
     send_random(20, 2048, 16, 10);
     wait_done(40000);
+    sweep_req_resets();
+  endtask
+
+  // One clk_core cycle with a 64-byte command on stream 3 waiting to be offered
+  task automatic offer_cycle();
+    while (command_queue.size() < 2) begin
+      send(make_command(random_offset(), 64, 3));
+    end
+    @(posedge clk_core);
+  endtask
+
+  // The first command on stream 3 that must be served, was taken before the given cycle and has
+  // reached no port
+  function automatic command_record first_unsent(int limit);
+    foreach (stream_queue[3][i]) begin
+      if (!stream_queue[3][i].may_be_lost && stream_queue[3][i].port < 0 && stream_queue[3][i].accept_cycle < limit) begin
+        return stream_queue[3][i];
+      end
+    end
+    return null;
+  endfunction
+
+  // rst_req_n low for 1 to 24 cycles from each clk_core phase of clk_req, with a command offered
+  // at every clk_req edge. Before the next pulse, every command that must be served and was taken
+  // up to the fourth clk_req edge after the fall has to reach a port, because the next pulse would
+  // otherwise count a dropped one among those it may lose.
+  task automatic sweep_req_resets();
+    command_record unsent;
+    int first_id;
+    int release_cycle;
+    int limit;
+    first_id = next_command_id;
+    for (int length = 1; length <= 24; length++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        do begin
+          offer_cycle();
+        end while (!req_edge);
+        repeat (phase) begin
+          offer_cycle();
+        end
+        rst_req_n <= 0;
+        req_reset_start = cycle + 1;
+        mark_unclaimed_may_be_lost();
+        lose_window_end = req_reset_start + 12;
+        repeat (length) begin
+          offer_cycle();
+        end
+        rst_req_n <= 1;
+
+        // Command link out of reset, and the commands up to the fourth edge sent
+        release_cycle = cycle + 16;
+        limit = req_reset_start + 16;
+        unsent = first_unsent(limit);
+        while (cycle < release_cycle || cycle < limit || unsent != null) begin
+          offer_cycle();
+          unsent = first_unsent(limit);
+          if (unsent != null && cycle - limit > 300) begin
+            fail($sformatf("command %0d, taken %0.1f cycles after rst_req_n fell, reached no port", unsent.id,
+                           real'(unsent.accept_cycle - req_reset_start) + 0.5));
+          end
+        end
+      end
+    end
+    wait_done(20000);
+    note($sformatf("rst_req_n sweep: 96 pulses, %0d commands offered", next_command_id - first_id));
   endtask
 
   task automatic run_reset_lnk();
@@ -1859,7 +1951,27 @@ module npb_tb;
     for (int k = 0; k < 4; k++) begin
       reset_with_slots_held(k);
       reset_with_write_pending(k);
+      reset_with_request_waiting(k, k % 2 == 1);
     end
+
+    // Ports 0 and 1 at quota 1 with unlimited credits, answering 2 clk_lnk cycles after a request
+    for (int k = 0; k < 4; k++) begin
+      set_port_enable(k, 0);
+    end
+    ring_wait_idle();
+    for (int k = 0; k < 4; k++) begin
+      wait_active(k, 0);
+    end
+    for (int k = 0; k < 2; k++) begin
+      configure_port(k, 1, 1, 0, random_bar(), 16'(rng.next()), 16'(rng.next()));
+    end
+    ring_wait_idle();
+    wait_active(0, 1);
+    wait_active(1, 1);
+    set_profiles(4, 4, SPLIT_SINGLE, 100);
+    reset_behind_stream(0, 0);
+    reset_behind_stream(1, 0);
+    reset_behind_stream(0, 1);
     reconfigure_all(16, 0);
     set_profiles(40, 120, SPLIT_RANDOM, 90);
     check_free_resources();
@@ -1967,6 +2079,153 @@ module npb_tb;
     end
   endtask
 
+  // A request waits on lcK_req_valid with lcK_req_ready low when the link logic goes down, and the
+  // controller raises lcK_req_ready as soon as it sees lcK_active low. The request must not be
+  // offered then, and its command returns in error.
+  task automatic reset_with_request_waiting(int port, bit by_enable);
+    int ready_percent;
+    int start;
+    ready_percent = profile[port].ready_percent;
+    profile[port].ready_percent = 0;
+    send(make_command(random_offset() & ~64'h1FF, 256, 11));
+    wait_sent();
+    start = cycle;
+    while (!lc_req_valid[port]) begin
+      @(posedge clk_core);
+      if (cycle - start > 2000) begin
+        fail($sformatf("request waiting: port %0d sent no request", port));
+      end
+    end
+    cycles(20);
+    profile[port].ready_while_inactive = 1;
+    if (by_enable) begin
+      set_port_enable(port, 0);
+      ring_wait_idle();
+      wait_active(port, 0);
+      set_port_enable(port, 1);
+      ring_wait_idle();
+    end else begin
+      link_reset(port, 20);
+      wait_active(port, 0);
+    end
+    wait_active(port, 1);
+    profile[port].ready_while_inactive = 0;
+    profile[port].ready_percent = ready_percent;
+    wait_done(5000);
+  endtask
+
+  // Link reset of port B while a complete read Y on it waits for an uncommitted posted write and is
+  // held in stream order behind a read X on port A, whose completions are held. After the reset the
+  // controller commits new posted writes, 40 more than Y's stamp modulo 256, before X returns, so
+  // that the new commit count passes the stamp. With wrap set, 255 writes are committed on B before
+  // Y, so that its stamp is 0 modulo 256 and equals the commit count as soon as the reset clears it.
+  task automatic reset_behind_stream(bit by_enable, bit wrap);
+    command_t read_x;
+    command_t read_y;
+    command_record record_x;
+    command_record record_y;
+    int port_a;
+    int port_b;
+    int stamp;
+    int writes;
+    int start;
+    for (int k = 0; k < 2; k++) begin
+      profile[k].arrive_percent = 0;
+      profile[k].commit_hold = 0;
+      profile[k].commit_percent = 100;
+    end
+    wait_posted_drained();
+
+    // X on port A, its completions held
+    read_x = make_command(64'h1000, 2048, 0);
+    for (int r = 0; r < 4; r++) begin
+      held_request[request_first(read_x, r)] = 1;
+    end
+    send(read_x);
+    wait_sent();
+    record_x = newest_command(0);
+    start = cycle;
+    while (record_x.requests_seen < 4) begin
+      @(posedge clk_core);
+      if (cycle - start > 1000) begin
+        fail("stream held: the read ahead was not sent");
+      end
+    end
+    port_a = record_x.port;
+    port_b = 1 - port_a;
+
+    // Posted writes on B: 255 committed for the wrap, then one held
+    if (wrap) begin
+      posted_requests[port_b] = 255 - commit_cycle[port_b].size() - posted_pending[port_b];
+      start = cycle;
+      while (commit_cycle[port_b].size() < 255 || posted_pending[port_b] > 0) begin
+        @(posedge clk_core);
+        if (cycle - start > 2000) begin
+          fail($sformatf("stream held: posted writes on port %0d not committed", port_b));
+        end
+      end
+    end
+    stamp = commit_cycle[port_b].size() + 1;
+    profile[port_b].commit_hold = 1;
+    posted_requests[port_b] = 1;
+    while (posted_pending[port_b] == 0) begin
+      @(posedge clk_core);
+    end
+
+    // Y on port B, which has the larger slot headroom, complete and waiting
+    read_y = make_command(64'h9000, 512, 0);
+    send(read_y);
+    wait_sent();
+    record_y = newest_command(0);
+    start = cycle;
+    while (!record_y.request_done[0]) begin
+      @(posedge clk_core);
+      if (cycle - start > 1000) begin
+        fail("stream held: the held read was not completed");
+      end
+    end
+    if (record_y.port != port_b) begin
+      fail($sformatf("stream held: port %0d took the read with 16 slots in use while port %0d had none",
+                     record_y.port, port_b));
+    end
+    cycles(100);
+
+    // B goes down with Y not ready
+    if (by_enable) begin
+      set_port_enable(port_b, 0);
+      ring_wait_idle();
+      wait_active(port_b, 0);
+      set_port_enable(port_b, 1);
+      ring_wait_idle();
+    end else begin
+      link_reset(port_b, 20);
+      wait_active(port_b, 0);
+    end
+    if (!record_y.request_error[0]) begin
+      fail("stream held: the read was not waiting for its posted write at the link reset");
+    end
+    wait_active(port_b, 1);
+
+    // New writes committed on B, then X's completions
+    writes = stamp % 256 + 40;
+    profile[port_b].commit_hold = 0;
+    posted_requests[port_b] = writes;
+    start = cycle;
+    while (commit_cycle[port_b].size() < writes) begin
+      @(posedge clk_core);
+      if (cycle - start > 1000) begin
+        fail($sformatf("stream held: posted writes on port %0d not committed after the reset", port_b));
+      end
+    end
+    cycles(20);
+    for (int r = 0; r < 4; r++) begin
+      held_request.delete(request_first(read_x, r));
+    end
+    wait_done(5000);
+    note($sformatf("stream held: read on port %0d returned in error behind port %0d, stamp %0d", port_b, port_a,
+                   stamp));
+  endtask
+
   task automatic run_reset_ring();
     int ticket;
     logic [31:0] value;
@@ -2004,6 +2263,73 @@ module npb_tb;
     end
     send_random(30, 4096, 16, 10);
     wait_done(40000);
+    sweep_ring_resets();
+  endtask
+
+  // rst_ring_n pulses of 1 to 60 ns on an idle node, each with a BLOCK_ID read posted 0 to 5 ring
+  // cycles after the fall. The pin is driven here, bypassing the relay, so that a pulse can be
+  // shorter than a ring cycle. Both edges of the pulse lie on a 1 ns grid 0.5 ns away from every
+  // clk_ring edge, so the synchronizer never samples the pin as it moves. A read taken more than
+  // three ring cycles after the fall must come out. One taken earlier may be lost with the node.
+  task automatic sweep_ring_resets();
+    real fall;
+    real post_at;
+    real rise_at;
+    int ticket;
+    int slot;
+    int lost;
+    lost = 0;
+    for (int pulse = 0; pulse < 24; pulse++) begin
+      ring_wait_idle();
+      slot = pulse % 6;
+      post_at = 10.0 * real'(slot);
+      rise_at = real'((pulse < 6) ? rng.range(1, 9) : rng.range(10, 60));
+      ticket = ring_posted;
+
+      // Pulse and read, in time order
+      @(posedge clk_ring);
+      #(0.5 + real'(rng.below(10)));
+      fall = $realtime;
+      rst_ring_n = 0;
+      pin_rst_ring_n = 0;
+      if (post_at < rise_at) begin
+        #(post_at);
+        ring_post({1'b0, 1'b0, NODE_ID, REG_BLOCK_ID, 32'(rng.next())});
+        #(rise_at - post_at);
+        rst_ring_n = 1;
+        pin_rst_ring_n = 1;
+      end else begin
+        #(rise_at);
+        rst_ring_n = 1;
+        pin_rst_ring_n = 1;
+        #(post_at - rise_at);
+        ring_post({1'b0, 1'b0, NODE_ID, REG_BLOCK_ID, 32'(rng.next())});
+      end
+
+      // Out on ring_out, or lost within three ring cycles of the fall. The node holds one message
+      // at a time, so ring_in_ready high after the read was taken means that it is gone.
+      while (ring_received <= ticket) begin
+        @(posedge clk_ring);
+        if (ring_in_flight.size() > 0 && $realtime > ring_accept_ns &&
+            (ring_in_ready || $realtime - ring_accept_ns > 150.0)) begin
+          if (ring_accept_ns - fall > 30.0) begin
+            fail($sformatf("BLOCK_ID read taken %0.1f ring cycles after rst_ring_n fell did not come out",
+                           (ring_accept_ns - fall) / 10.0));
+          end
+          void'(ring_in_flight.pop_front());
+          ring_received++;
+          lost++;
+          break;
+        end
+        if (ring_in_flight.size() == 0 && $realtime - fall > 300.0) begin
+          fail("BLOCK_ID read not taken after a rst_ring_n pulse");
+        end
+      end
+      if (ring_read_data.exists(ticket) && ring_read_data[ticket] != register_reset_value(REG_BLOCK_ID)) begin
+        fail($sformatf("BLOCK_ID read %08h after a rst_ring_n pulse", ring_read_data[ticket]));
+      end
+    end
+    note($sformatf("rst_ring_n sweep: 24 pulses, %0d reads lost with the node", lost));
   endtask
 
   task automatic run_config();

@@ -659,8 +659,9 @@ module npb_tb_link #(
     end
   endfunction
 
+  // The controller may hold lcK_req_ready high while lcK_active is low
   function automatic void drive_idle();
-    req_ready <= 0;
+    req_ready <= profile[PORT].ready_while_inactive;
     cpl_valid <= 0;
     cpl_sop <= 0;
     cpl_eop <= 0;
@@ -708,6 +709,13 @@ module npb_tb_link #(
         end
         low_cycles = 0;
       end
+    end
+  end
+
+  // No request while the link logic is in reset
+  always @(posedge clk_core) begin
+    if (checking && !active && req_valid) begin
+      fail($sformatf("lc%0d_req_valid high while lc%0d_active is low", PORT, PORT));
     end
   end
 

@@ -79,6 +79,7 @@ module npb_tb_ring (
 
       if (presenting && ring_in_ready) begin
         ring_in_flight.push_back(presented);
+        ring_accept_ns = $realtime;
         presenting = 0;
       end
       if (!presenting && ring_to_send.size() > 0) begin
