@@ -958,14 +958,21 @@ request within the bound of `Latencies`_ wherever that can be measured.
        phases, cmd_ready and lcK_active low before the core is reset, a
        command in the first cycle after cmd_ready rises
    * - reset_req
-     - rst_req_n alone in mid-traffic and a command in the first cycle after
+     - rst_req_n alone in mid-traffic and a command in the first cycle after,
+       and 96 pulses of 1 to 24 cycles at the four clk_req phases with a
+       command offered at every clk_req edge
    * - reset_lnk
      - rst_lnk_n[1] and a PORT_CTRL disable in mid-traffic, queued commands
        returned in order with ret_error, a credit, commit and completion beat
-       in the first cycle after lcK_active rises, all resources free at the end
+       in the first cycle after lcK_active rises, all resources free at the end;
+       a request held on lcK_req_valid as the link goes down; a complete slot
+       waiting for an uncommitted posted write when its link goes down (stamp
+       1 and 0 modulo 256); lcK_active falling 0 to 9 clk_lnk edges after a
+       read's last completion
    * - reset_ring
      - rst_ring_n alone in mid-traffic with traffic unaffected, a ring access
-       in the first cycle after ring_in_ready rises
+       in the first cycle after ring_in_ready rises, and 24 pulses of 1 to 60
+       ns with a BLOCK_ID read 0 to 5 ring cycles after the fall
    * - config
      - quota 0 and disabled ports, BAR below and above 4 GB, requester ID,
        register read-back and BLOCK_ID, messages for other nodes, lcK_phase and

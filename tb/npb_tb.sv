@@ -14,6 +14,13 @@ module npb_tb;
   localparam real SINGLE_STREAM_FLOOR_PCT = 45.0;
   localparam int CREDIT_DECISION_LIMIT = 8;
 
+  // rst_core_n at the ports, in clk_core edges counted from the first that samples the pin low.
+  // cmd_ready and every lcK_active are down by edge 8 and the core logic is cleared at edge 13,
+  // where ret_valid falls. After a one-cycle pulse cmd_ready rises at edge 33 at the earliest.
+  localparam int CORE_PORTS_DOWN_EDGE = 8;
+  localparam int CORE_CLEAR_EDGE = 13;
+  localparam int CORE_READY_RISE_EDGE = 32;
+
   // Steering decision to request header at an idle port, in clk_core cycles. The value is measured
   // on the design and stated in the specification; the credit run takes it off its measured latency.
   localparam int DISPATCH_LATENCY = 10;
@@ -130,8 +137,6 @@ module npb_tb;
   bit core_watch;
   bit req_watch;
   bit ready_low_seen;
-  bit [3:0] active_low_seen;
-  bit return_low_seen;
   logic hold_exempt;
   logic [2:0] req_reset_history;
   logic [2:0] ring_reset_history;
@@ -459,19 +464,22 @@ module npb_tb;
         end
       end
 
-      // A short pulse must still reach every domain
-      if (core_watch) begin
-        ready_low_seen |= !cmd_ready;
-        return_low_seen |= !ret_valid;
-        for (int k = 0; k < 4; k++) begin
-          active_low_seen[k] |= !lc_active[k];
+      // A short pulse must still take every port down. Each is judged from the edge by which the
+      // reset has acted on it, since cmd_ready also falls for a full command queue.
+      if (core_watch && cycle - core_reset_start >= CORE_PORTS_DOWN_EDGE) begin
+        if (cmd_ready) begin
+          fail($sformatf("cmd_ready high at edge %0d of rst_core_n", cycle - core_reset_start + 1));
         end
-        if (cycle - core_reset_start >= 40) begin
-          core_watch = 0;
-          if (!ready_low_seen || active_low_seen != 4'hF || !return_low_seen) begin
-            fail($sformatf("rst_core_n did not reset every domain (cmd_ready low %0d, lcK_active low %b)",
-                           ready_low_seen, active_low_seen));
+        for (int k = 0; k < 4; k++) begin
+          if (lc_active[k]) begin
+            fail($sformatf("lc%0d_active high at edge %0d of rst_core_n", k, cycle - core_reset_start + 1));
           end
+        end
+        if (ret_valid && cycle - core_reset_start >= CORE_CLEAR_EDGE) begin
+          fail($sformatf("ret_valid high at edge %0d of rst_core_n", cycle - core_reset_start + 1));
+        end
+        if (cycle - core_reset_start >= CORE_READY_RISE_EDGE) begin
+          core_watch = 0;
         end
       end
       if (req_watch) begin
@@ -756,10 +764,8 @@ module npb_tb;
     rst_core_n <= 0;
     core_reset_start = cycle + 1;
     core_reset_pending = 1;
+    core_clear_cycle = core_reset_start + CORE_CLEAR_EDGE - 1;
     core_watch = 1;
-    ready_low_seen = 0;
-    active_low_seen = '0;
-    return_low_seen = 0;
     reset_registers();
 
     // Every link takes a completion and a posted write in its first cycle back
@@ -1953,6 +1959,8 @@ module npb_tb;
       reset_with_write_pending(k);
       reset_with_request_waiting(k, k % 2 == 1);
     end
+    reset_after_completion(1, 1);
+    reset_after_completion(3, 0);
 
     // Ports 0 and 1 at quota 1 with unlimited credits, answering 2 clk_lnk cycles after a request
     for (int k = 0; k < 4; k++) begin
@@ -2112,6 +2120,106 @@ module npb_tb;
     profile[port].ready_while_inactive = 0;
     profile[port].ready_percent = ready_percent;
     wait_done(5000);
+  endtask
+
+  // Link reset at 0 to 9 clk_lnk edges after the port takes the last beat of a read's only
+  // completion. The read is one slot that needs no posted-write wait, either by RO or with every
+  // write committed, and the return stream is open, so the slot's beats leave as soon as it is
+  // ready or cancelled. The scoreboard requires the slot to return without ret_error when the
+  // completion was taken six or more edges before the edge at which lcK_active falls, and both
+  // beats to agree on ret_error closer in.
+  task automatic reset_after_completion(int port, bit ro);
+    command_t command;
+    command_record record;
+    bit covered [10];
+    int reset_cycle;
+    int eop_seen;
+    int fall_seen;
+    int edges;
+    int errors;
+    int start;
+    use_single_port(port, 0);
+    profile[port].latency_min = 10;
+    profile[port].latency_max = 10;
+    profile[port].split = SPLIT_SINGLE;
+    profile[port].gap_percent = 0;
+    profile[port].ready_percent = 100;
+    profile[port].arrive_percent = 0;
+    profile[port].commit_hold = 0;
+    profile[port].commit_percent = 100;
+    profile[port].error_percent = 0;
+    ret_ready_percent = 100;
+    wait_posted_drained();
+    errors = 0;
+
+    for (int delay = 0; delay < 10; delay++) begin
+      command = make_command(random_offset() & ~64'h7F, 128, 13);
+      command.ro = ro;
+      held_request[command.offset] = 1;
+      send(command);
+      wait_sent();
+      record = newest_command(13);
+      start = cycle;
+      while (record.requests_seen == 0) begin
+        @(posedge clk_core);
+        if (cycle - start > 1000) begin
+          fail($sformatf("reset after completion: port %0d sent no request", port));
+        end
+      end
+      held_request.delete(command.offset);
+
+      // Completion released, its sop seen one cycle after it is driven
+      start = cycle;
+      while (!(lc_cpl_valid[port] && lc_cpl_sop[port])) begin
+        @(posedge clk_core);
+        if (cycle - start > 200) begin
+          fail($sformatf("reset after completion: port %0d sent no completion", port));
+        end
+      end
+
+      // rst_lnk_n falls between two clk_lnk edges, 2 * delay cycles after the sop is seen, so that
+      // lcK_active falls delay clk_lnk edges after the port takes the fourth and last beat
+      reset_cycle = cycle + 2 * delay;
+      eop_seen = -1;
+      fall_seen = -1;
+      while (fall_seen < 0) begin
+        if (cycle == reset_cycle) begin
+          rst_lnk_n[port] <= 0;
+          lnk_reset_start[port] = cycle + 1;
+        end
+        if (eop_seen < 0 && lc_cpl_valid[port] && lc_cpl_eop[port]) begin
+          eop_seen = cycle;
+        end
+        if (!lc_active[port]) begin
+          fall_seen = cycle;
+        end
+        @(posedge clk_core);
+        if (cycle - start > 300) begin
+          fail($sformatf("reset after completion: lc%0d_active did not fall", port));
+        end
+      end
+      cycles(12);
+      rst_lnk_n[port] <= 1;
+      wait_active(port, 1);
+      wait_done(2000);
+
+      // The port takes the eop beat one clk_core cycle after it is seen here, and lcK_active
+      // falls one cycle before it is seen low
+      edges = (fall_seen - eop_seen - 2) / 2;
+      if (eop_seen < 0 || edges < 0 || edges > 9) begin
+        fail($sformatf("reset after completion: lc%0d_active fell %0d clk_lnk edges after the port took the eop beat",
+                       port, edges));
+      end
+      covered[edges] = 1;
+      errors += record.last_beat_error;
+    end
+    for (int e = 0; e <= 8; e++) begin
+      if (!covered[e]) begin
+        fail($sformatf("reset after completion: no link reset %0d clk_lnk edges after the port took the eop beat", e));
+      end
+    end
+    ret_ready_percent = 70;
+    note($sformatf("reset after completion: port %0d ro=%0d, %0d of 10 reads returned in error", port, ro, errors));
   endtask
 
   // Link reset of port B while a complete read Y on it waits for an uncommitted posted write and is

@@ -20,14 +20,12 @@ module npb_tb_command (
   bit previous_req_edge;
   command_t presented;
   int presented_id;
-  bit ready_low_seen;
 
   initial begin
     rng = null;
     previous_req_edge = 0;
     presented = '0;
     presented_id = 0;
-    ready_low_seen = 0;
     cmd_valid = 0;
     cmd_data = '0;
   end
@@ -46,16 +44,6 @@ module npb_tb_command (
     if (!checking) begin
       cmd_valid <= 0;
     end else if (req_edge) begin
-      // After rst_core_n, commands not yet returned are lost once cmd_ready comes back
-      if (core_reset_pending && !cmd_ready) begin
-        ready_low_seen = 1;
-      end
-      if (core_reset_pending && ready_low_seen && cmd_ready) begin
-        flush_after_core_reset();
-        core_reset_pending = 0;
-        ready_low_seen = 0;
-      end
-
       taken = cmd_valid && cmd_ready;
       if (taken) begin
         accept_command(presented_id, presented);

@@ -28,8 +28,12 @@ module npb_tb_link #(
   import npb_ref_model::*;
   import npb_bench_pkg::*;
 
-  // A request completed this close to a link reset may or may not have reached the buffer
-  localparam int RESET_WINDOW = 24;
+  // A completion's last beat or a commit that the port takes at the clk_lnk edge at which
+  // lcK_active falls, or at one of the five edges before, may or may not count at a link reset.
+  // From the cycle in which this model drives it to the one in which it sees lcK_active low, that
+  // is 2 + 10 + 1 clk_core cycles, because the port takes it at the next clk_lnk edge and the fall
+  // is seen one cycle after it happens.
+  localparam int RESET_WINDOW = 13;
 
   random_source rng;
 
@@ -118,26 +122,30 @@ module npb_tb_link #(
   endfunction
 
   // lcK_active fell: the port's requests end, and those completed just before may have been lost.
-  // A complete request whose posted writes are not committed is not ready and ends in error too.
+  // A request whose last completion was cut off is not complete. A complete request whose posted
+  // writes are not committed is not ready and ends in error too.
   function automatic void link_down();
     foreach (claimed[i]) begin
       command_record record;
       record = claimed[i];
       for (int r = 0; r < request_count(record.command); r++) begin
         int stamp;
+        bit late;
         stamp = record.request_stamp[r];
-        if (!record.request_done[r]) begin
+        if (!record.request_done[r] || record.request_done_cycle[r] < 0) begin
           record.request_done[r] = 1;
           record.request_error[r] = 1;
           record.request_done_cycle[r] = cycle;
-        end else if (!record.request_error[r] && record.request_done_cycle[r] >= cycle - RESET_WINDOW) begin
-          record.request_error_optional[r] = 1;
-        end else if (!record.request_error[r] && record.request_epoch[r] == link_epoch[PORT] && stamp > 0) begin
-          if (stamp > commits) begin
-            record.request_error[r] = 1;
-          end else if (commit_cycle[PORT][stamp - 1] >= cycle - RESET_WINDOW) begin
-            record.request_error_optional[r] = 1;
+        end else if (!record.request_error[r]) begin
+          late = (record.request_done_cycle[r] >= cycle - RESET_WINDOW);
+          if (record.request_epoch[r] == link_epoch[PORT] && stamp > 0) begin
+            if (stamp > commits) begin
+              record.request_error[r] = 1;
+            end else if (commit_cycle[PORT][stamp - 1] >= cycle - RESET_WINDOW) begin
+              late = 1;
+            end
           end
+          record.request_error_optional[r] = late && !record.request_error[r];
         end
       end
     end
@@ -523,7 +531,7 @@ module npb_tb_link #(
       return;
     end
     record.request_done[request.index] = 1;
-    record.request_done_cycle[request.index] = cycle;
+    record.request_done_cycle[request.index] = -1;
     record.request_error[request.index] = completion.error;
     record.request_epoch[request.index] = link_epoch[PORT];
     record.request_stamp[request.index] = completion_stamp(record.command.ro, record.command.ido, arrivals,
@@ -541,6 +549,7 @@ module npb_tb_link #(
       outstanding[request.tag] = null;
       withheld[request.tag] = completion.withhold;
       tag_free_cycle[request.tag] = cycle + 6;
+      request.record.request_done_cycle[request.index] = cycle;
     end
     if (request.plans.size() == 0) begin
       foreach (pending[i]) begin

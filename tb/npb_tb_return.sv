@@ -146,6 +146,16 @@ module npb_tb_return (
                      request));
       return;
     end
+
+    // A slot is judged ready or not as a whole, also across a link reset
+    if (index > 0 && beat_slot(command, index) == beat_slot(command, index - 1) &&
+        ret_error != record.last_beat_error) begin
+      fail($sformatf("command %0d slot %0d returned ret_error %0d on beat %0d and %0d on beat %0d", record.id,
+                     beat_slot(command, index), record.last_beat_error, index - 1, ret_error, index));
+      return;
+    end
+    record.last_beat_error = ret_error;
+
     if (!ret_error) begin
       check_data(record, index);
       check_order(record, request);
@@ -180,6 +190,13 @@ module npb_tb_return (
       end else if (ret_valid) begin
         hold_pending = 1;
         held_beat = beat;
+      end
+
+      // Commands taken before rst_core_n may return beats up to the edge at which it clears the
+      // core logic, and none after it
+      if (core_reset_pending && cycle >= core_clear_cycle) begin
+        flush_after_core_reset();
+        core_reset_pending = 0;
       end
       ret_ready <= rng.chance(ret_ready_percent);
     end
