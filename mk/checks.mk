@@ -43,9 +43,30 @@ check-x:
 	scripts/xcheck.sh $(CHECK_DIR)/xcheck_rtl
 	$(if $(XCHECK_NETLISTS),scripts/xcheck.sh $(CHECK_DIR)/xcheck_netlist $(XCHECK_NETLISTS))
 
-# Insertion delay and skew at the slow corner, on a database with clock trees
+# Insertion delay and skew at the slow corner. The partition is checked on its database with clock
+# trees. The top is checked flat with the partitions' netlists, so that their registers count from
+# the top's clk_core pin: on sign-off's final netlists and SS parasitics unless others are given, and
+# FLAT_SPEF=none leaves the wires out, for a trial before extraction only.
+CLOCK_TOP_NETLIST ?= $(FLAT_TOP)/layout/final.v
+CLOCK_PARTITION_NETLIST ?= $(FLAT_PARTITION)/layout/final.v
+CLOCK_TOP_SPEF ?= $(if $(filter none,$(FLAT_SPEF)),none,$(FLAT_TOP)/parasitics/SS.spef)
+CLOCK_PARTITION_SPEF ?= $(if $(filter none,$(FLAT_SPEF)),none,$(FLAT_PARTITION)/parasitics/SS.spef)
+clock_spef = $(if $(filter none,$(1)),none,$(abspath $(1)))
+
 check-clocks:
+ifeq ($(LEVEL),npb_top)
+	$(if $(CHECK_DB)$(CHECK_SPEF),@echo "CLOCKS FAIL: the top is checked flat from CLOCK_TOP_NETLIST and CLOCK_PARTITION_NETLIST"; exit 1)
+	@mkdir -p $(check_log)
+	@FLAT_TOP_NETLIST=$(abspath $(CLOCK_TOP_NETLIST)) FLAT_PARTITION_NETLIST=$(abspath $(CLOCK_PARTITION_NETLIST)) \
+		FLAT_TOP_SPEF=$(call clock_spef,$(CLOCK_TOP_SPEF)) FLAT_PARTITION_SPEF=$(call clock_spef,$(CLOCK_PARTITION_SPEF)) \
+		FLAT_LIBS="$(call flat_libs,SLOW_LIB_FILES)" \
+		timeout $(CHECK_TIMEOUT) sta -no_splash -threads 4 -exit scripts/clock_report.tcl > $(check_log)/clock_report.log 2>&1; \
+	status=$$?; \
+	cat $(check_log)/clock_report.log; \
+	[ $$status -eq 0 ] && grep -q '^CLOCKS PASS' $(check_log)/clock_report.log
+else
 	$(call check_run,$(LEVEL),scripts/clock_report.tcl,clock_report,CHECK_DB=$(check_db) CHECK_SPEF=$(CHECK_SPEF))
+endif
 
 # SLVT share of a level's cells, on a database or, with CHECK_DB=NETLIST.v, a netlist
 check-slvt:

@@ -230,8 +230,15 @@ do-port-views:
 	$(call run_script,npb_port,flow/scripts/abstract.tcl,views_fast,VIEW_CORNER=fast CHECK_ODB=6_final.odb)
 	$(call run_script,npb_port,flow/scripts/abstract.tcl,views_typical,VIEW_CORNER=typical CHECK_ODB=6_final.odb)
 
+# The plan check reads the level's latest placement, or its floorplan before global placement, or
+# CHECK_DB; its log goes to CHECK_DIR
+plan_check_stages = 3_place 3_3_place_gp 2_floorplan
+plan_check_db = $(if $(CHECK_DB),$(abspath $(CHECK_DB)),$(firstword $(foreach stage,$(plan_check_stages), \
+	$(wildcard $(call flow_dir,$(1))/$(stage).odb))))
+
+port-plan-check: LEVEL = npb_port
 port-plan-check:
-	$(call run_script,npb_port,scripts/check_plan.tcl,check_plan,CHECK_ODB=$(if $(wildcard $(call flow_dir,npb_port)/3_place.odb),3_place.odb,3_3_place_gp.odb))
+	$(call check_run,npb_port,scripts/check_plan.tcl,check_plan,CHECK_ODB=$(call plan_check_db,npb_port))
 
 # Top, on the routed partition's views
 top-synth:
@@ -266,8 +273,9 @@ do-top-place:
 	$(call run_script,npb_top,flow/scripts/stop_checks.tcl,stop_checks_place,CHECK_ODB=3_place.odb)
 	$(call run_script,npb_top,flow/scripts/report_place.tcl,report_place,CHECK_ODB=3_place.odb)
 
+top-plan-check: LEVEL = npb_top
 top-plan-check:
-	$(call run_script,npb_top,scripts/check_plan.tcl,check_plan,CHECK_ODB=$(if $(wildcard $(call flow_dir,npb_top)/3_place.odb),3_place.odb,3_3_place_gp.odb))
+	$(call check_run,npb_top,scripts/check_plan.tcl,check_plan,CHECK_ODB=$(call plan_check_db,npb_top))
 
 # Top back end
 top-cts: top-place

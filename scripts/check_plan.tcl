@@ -53,12 +53,25 @@ result "setting utilization" [expr {$value == [dict get $plan utilization]}] \
 set value $::env(MAX_ROUTING_LAYER)
 result "setting top layer" [expr {$value eq [dict get $plan top_layer]}] \
   "MAX_ROUTING_LAYER $value, plan [dict get $plan top_layer]"
+
+# Pin lists by edge, found in the flow's pin script so that a list added there is checked here too
+set file [open $::env(IO_CONSTRAINTS)]
+set pin_script [read $file]
+close $file
+set suffixes {}
+foreach {reference suffix} [regexp -all -inline {::env\(PINS_\$\{?\w+\}?(_[A-Z]+)?\)} $pin_script] {
+  lappend suffixes $suffix
+}
+set suffixes [lsort -unique $suffixes]
+result "setting pin lists" [expr {"" in $suffixes}] \
+  "[file tail $::env(IO_CONSTRAINTS)] reads [join [lmap suffix $suffixes {string cat PINS_EDGE $suffix}] {, }]"
+
 set wrong {}
 foreach {pattern edge} [dict get $plan pins] {
   set where {}
   foreach other {NORTH SOUTH WEST EAST} {
-    foreach list [list PINS_$other PINS_${other}_CENTRE] {
-      if {[info exists ::env($list)] && $pattern in $::env($list)} {
+    foreach suffix $suffixes {
+      if {[info exists ::env(PINS_$other$suffix)] && $pattern in $::env(PINS_$other$suffix)} {
         lappend where $other
       }
     }
@@ -71,12 +84,19 @@ result "setting pin edges" [expr {![llength $wrong]}] \
   [expr {[llength $wrong] ? [join $wrong "; "] : "[expr {[llength [dict get $plan pins]] / 2}] groups on their edges"}]
 
 # Placed design
-read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
+if {![info exists ::env(CHECK_ODB)] || $::env(CHECK_ODB) eq ""} {
+  utl::error FLW 954 "No floorplan or placement of $level in $::env(RESULTS_DIR)"
+}
+set database [file join $::env(RESULTS_DIR) $::env(CHECK_ODB)]
+if {![file isfile $database]} {
+  utl::error FLW 954 "No database $database"
+}
+read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-puts "Checking $::env(CHECK_ODB)"
+puts "Checking $database"
 
 # Utilization: cells, taps and macros over the core
 set area 0.0

@@ -95,5 +95,21 @@ reason = "the response is held from the serve of one request until the next; the
 
 [[crossing]]
 scheme = "static"
-from = ["u_port*.tt_wr_data", "u_port*.rel_head_index", "u_port*.lc_req_hdr"]
-reason = "the partition ties these bits (tt_wr_data[63:40], rel_head_index[3:2], the header bits that are always zero) to constants; its timing view marks them constant, so they have no clock arc and read as asynchronous; the other bits are clocked by clk_core"
+from = [
+  "u_port*.tt_wr_data[40]", "u_port*.tt_wr_data[41]", "u_port*.tt_wr_data[42]",
+  "u_port*.tt_wr_data[43]", "u_port*.tt_wr_data[44]", "u_port*.tt_wr_data[45]",
+  "u_port*.tt_wr_data[46]", "u_port*.tt_wr_data[47]", "u_port*.tt_wr_data[48]",
+  "u_port*.tt_wr_data[49]", "u_port*.tt_wr_data[50]", "u_port*.tt_wr_data[51]",
+  "u_port*.tt_wr_data[52]", "u_port*.tt_wr_data[53]", "u_port*.tt_wr_data[54]",
+  "u_port*.tt_wr_data[55]", "u_port*.tt_wr_data[56]", "u_port*.tt_wr_data[57]",
+  "u_port*.tt_wr_data[58]", "u_port*.tt_wr_data[59]", "u_port*.tt_wr_data[60]",
+  "u_port*.tt_wr_data[61]", "u_port*.tt_wr_data[62]", "u_port*.tt_wr_data[63]",
+  "u_port*.rel_head_index[2]", "u_port*.rel_head_index[3]", "u_port*.lc_req_hdr[8]",
+  "u_port*.lc_req_hdr[9]", "u_port*.lc_req_hdr[10]", "u_port*.lc_req_hdr[11]",
+  "u_port*.lc_req_hdr[14]", "u_port*.lc_req_hdr[15]", "u_port*.lc_req_hdr[16]",
+  "u_port*.lc_req_hdr[17]", "u_port*.lc_req_hdr[19]", "u_port*.lc_req_hdr[23]",
+  "u_port*.lc_req_hdr[24]", "u_port*.lc_req_hdr[25]", "u_port*.lc_req_hdr[26]",
+  "u_port*.lc_req_hdr[27]", "u_port*.lc_req_hdr[28]", "u_port*.lc_req_hdr[30]",
+  "u_port*.lc_req_hdr[31]", "u_port*.lc_req_hdr[96]", "u_port*.lc_req_hdr[97]",
+]
+reason = "the partition ties these bits to constants (tag table bits 40 to 63, the upper queue index bits at depth 4, the request header fields fixed for a memory read); its timing view marks them constant, so they have no clock arc and read as asynchronous"
