@@ -179,22 +179,26 @@ do-port-route:
 	$(call orfs,npb_port) route
 
 # ECO on the routed database (eco.tcl): reads 5_3_fillcell.odb and writes 5_route.odb, for the
-# levels in ECO_LEVELS. None by default. On R13's partition the stage repaired 2 of 10 slew misses
-# and left 202 router markers that twenty iterations did not clear. On R30's top the repair itself
-# took minutes, but rerouting its changes outlasted a full route (R31).
+# levels in ECO_LEVELS. On R30's top the repair itself took minutes, but rerouting its changes
+# outlasted a full route (R31), so the top is left out by default.
 # A level's eco.mk, if it has one, holds the stage's settings, so that they count from this stage
-# alone.
-ECO_LEVELS ?=
+# alone. The partition's config.mk counts from synthesis, so its ECO settings are given here.
+# R47's partition missed hold at FF by 1.6 ps once routed (3.6 ps on the flow's own extraction), so
+# its ECO repairs hold with a 3 ps margin, with the slow corner loaded too so that setup is kept, and
+# reroutes only the changed cells' nets. With the flow's 10 ps margin and the neighbours' nets too,
+# it changed 1,422 cells and its incremental global route stopped on congestion (GRT-0232).
+ECO_LEVELS ?= npb_port
+eco_settings_npb_port = ECO_HOLD_MARGIN=3 ECO_CORNERS='slow fast' ECO_NEIGHBOUR_UM=0
 eco_on = $(filter $(1),$(ECO_LEVELS))
 eco_inputs = $(call stamp,$(1),route) $(if $(call eco_on,$(1)),$(scripts_eco) $(wildcard flow/$(1)/eco.mk))
 eco_stage = $(if $(call eco_on,$(1)), \
 	$(call run_script,$(1),flow/scripts/eco_extract.tcl,5_4_eco_extract) && \
-	$(call run_script,$(1),flow/scripts/eco.tcl,5_4_eco), \
+	$(call run_script,$(1),flow/scripts/eco.tcl,5_4_eco,$(eco_settings_$(1))), \
 	@echo "No ECO stage for $(1)")
 
 .PHONY: port-eco top-eco
 port-eco: port-route
-	$(call stage,npb_port,eco,$(call eco_inputs,npb_port),$(if $(call eco_on,npb_port),eco))
+	$(call stage,npb_port,eco,$(call eco_inputs,npb_port),$(if $(call eco_on,npb_port),eco $(subst ',,$(eco_settings_npb_port))))
 
 # ORFS first copies the routed database to 5_route.odb again, so that the ECO starts from the
 # route stage's own result, and a level taken out of ECO_LEVELS gets it back.

@@ -4,7 +4,8 @@
 # Reads 5_3_fillcell.odb, with the SPEF that eco_extract.tcl wrote from it, and writes 5_route.odb,
 # which the flow would otherwise copy from it, so the stage can run again from the same input and
 # the final stage follows it. ECO_SLEW_MARGIN and ECO_CAP_MARGIN are the repair margins in percent;
-# ECO_SETUP=1 repairs setup, and ECO_HOLD_MARGIN (ps), if set, hold.
+# ECO_SETUP=1 repairs setup, and ECO_HOLD_MARGIN (ps), if set, hold (without clk_req's crossings
+# where the level has clk_req).
 
 # ECO_CORNERS names the corners loaded (default: the flow's). With both loaded, the repair reads the
 # slow corner's slew limit at the fast corner too, and so missed the fast-corner slew misses that
@@ -53,8 +54,12 @@ if {[env_var_equals ECO_SETUP 1]} {
   repair_timing -setup -setup_margin 0 -verbose
 }
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
-  source $::env(FLOW_SCRIPTS)/hold_repair.tcl
-  repair_hold_without_clk_req $::env(ECO_HOLD_MARGIN)
+  if {[llength [get_clocks -quiet clk_req]]} {
+    source $::env(FLOW_SCRIPTS)/hold_repair.tcl
+    repair_hold_without_clk_req $::env(ECO_HOLD_MARGIN)
+  } else {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+  }
 }
 unset_case_analysis [get_ports scan_en]
 detailed_placement
