@@ -21,6 +21,11 @@ Routing, DRC, LVS, IR drop, power, crossings, equivalence, the gate-level
 testbench and mutants pass. The open items are listed at the end of this note
 with their figures, and every figure names the run that made it.
 
+Since the release the RTL has changed for failing cases of the reset rules
+(commits e32375a and b9b3fb6). The reset timing under "Resets" is that of the
+changed RTL. The views of release 1.0 predate it, and new views come from the
+top rebuilt on it (run R48) once that is routed and signed off.
+
 Outline and pins
 ----------------
 
@@ -102,8 +107,14 @@ both sides see the same edge. The specification asks for every clk_core sink of 
 window ending at 590 ps after the pin at SS, and every divided-clock sink
 within 710 ps. On the routed and finished top (run R31) the flow's extracted
 reading puts the clk_core sinks between 444.3 and 596.8 ps at SS, a skew of
-152.5 ps, which is one of the open items. The clk_req sinks lie between 475.2
-and 547.2 ps, a skew of 72.0 ps. The Liberty views carry the internal
+152.5 ps, which is one of the open items. That reading counts the top's own
+sinks only. The partitions' registers sit 199.9 to 242.7 ps behind their
+clock pin (R25), so the block's clk_core window is later and wider than it
+shows. On R44, for example, the partition pins read 293.2 to 372.9 ps, which
+puts their registers at about 573 to 616 ps. The project's clock check now
+measures every register of both levels from the block's pin, and has not yet
+run on a routed top. The clk_req sinks lie between 475.2 and 547.2 ps, a skew
+of 72.0 ps. The Liberty views carry the internal
 insertion delay in their arcs. They are written with propagated clocks, a
 source latency of 0 and no driving cell on the clock pins, so the chip adds
 only its own tree to the pin.

@@ -615,7 +615,7 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
    * - R45
      - 1c76ac5
      - npb_top
-     - R44 with the divider's gate legalized among its registers and fixed before the tree builder runs; tree stage clk_req 455.0-547.8 ps at SS (estimate), shift hold repair 3,928 buffers; global route partitions' mean 609.9 ps, its hold repair stayed on u_cmd_ingress.hold_command[66]/SI (-7.0 ps) for more than 50 min and ended at +1.8 ps; stage report clk_core 498.4-674.4 ps, clk_req 474.3-600.5 ps; in detailed routing at the last commit of the session
+     - R44 with the divider's gate legalized among its registers and fixed before the tree builder runs; tree stage clk_req 455.0-547.8 ps at SS (estimate), shift hold repair 3,928 buffers; global route partitions' mean 609.9 ps, its hold repair stayed on u_cmd_ingress.hold_command[66]/SI (-7.0 ps) for more than 50 min and ended at +1.8 ps; stage report clk_core 498.4-674.4 ps, clk_req 474.3-600.5 ps; stopped in detailed routing at the end of its session, its build folder lost with the machine
      - -34.3 at the end of the global route stage (-369.8 after the balance)
      -
      - -129.1 at FF on 326 (stage report, scan_en free, clk_req's crossings in)
@@ -626,7 +626,7 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
    * - R46
      - 9da9bef (global route at ffd62b4)
      - npb_top
-     - R45 with every clock trunk, hub, branch and tap buffer across the nearest VDD strap, and at global route the hold repair after the last slew repair; in its global route at the last commit of the session
+     - R45 with every clock trunk, hub, branch and tap buffer across the nearest VDD strap, and at global route the hold repair after the last slew repair; stopped in its global route at the end of its session, its build folder lost with the machine; R47 is the first routed run of these changes
      -
      -
      -
@@ -634,3 +634,36 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
      -
      -
      - r44_top_ir_slew_divider
+   * - R47
+     - e32375a, then b9b3fb6 and ed3d7ba
+     - npb_port
+     - both levels from synthesis on the reset mends, 8 threads; first at e32375a (views for the top), then again at b9b3fb6 with the ECO stage (hold margin 3 ps, 49 buffers); sign-off so_p47a without the ECO (hold -1.6 ps at FF), so_p47b with it (27 checks pass, record on synth_cells and excepted_endpoints), record renewed in so_p47c
+     - so_p47b +6.8 (func SS)
+     - 0
+     - so_p47b +3.8 at FF (so_p47a -1.6)
+     - 0 (global route)
+     - 0 after the ECO's route
+     - 5,203.3 (35,539 cells; sign-off 5,169.9)
+     - r47_reset_mends_rebuild
+   * - R47
+     - e32375a
+     - npb_top
+     - from synthesis on the partition views of e32375a, 12 threads; tree stage clk_core 415.7-515.6 ps, clk_req 448.4-550.1 ps (estimate); global route about an hour, overflow cleared in 23 extra iterations; branch balance mean 598.1 ps; setup repair stuck at -188.3 ps on u_return.ret_data[168], -219.8 ps after the reroute; stopped in its hold repair (1,205 endpoints), because the partition of b9b3fb6 does not keep the outline of the views it was built on
+     - -219.8 in the global route stage
+     -
+     -
+     - 0 after 23 extra iterations
+     -
+     -
+     - r47_reset_mends_rebuild
+   * - R48
+     - ed3d7ba
+     - npb_top
+     - the top from its floorplan on the views of R47's partition (b9b3fb6 with its ECO stage); in floorplan and placement at the last commit of the session
+     -
+     -
+     -
+     -
+     -
+     -
+     - r47_reset_mends_rebuild

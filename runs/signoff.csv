@@ -6,19 +6,19 @@ npb_port,bench_return_rate_pct,97.5
 npb_port,bench_single_stream_rate_pct,50.4
 npb_port,bench_steady_end_ns,10191.8
 npb_port,bench_steady_start_ns,3525.8
-npb_port,cell_area_um2,5090.36
-npb_port,core_area_um2,8488.88
-npb_port,die_area_um2,8689.33
-npb_port,excepted_endpoints,462
+npb_port,cell_area_um2,5169.88
+npb_port,core_area_um2,8658.07
+npb_port,die_area_um2,8860.5
+npb_port,excepted_endpoints,488
 npb_port,exceptions,8
-npb_port,hold_slack_ns,0.006114
+npb_port,hold_slack_ns,0.003792
 npb_port,max_delays_ns,11.111
 npb_port,period_ns,1.111
-npb_port,power_mw,10.7121
-npb_port,setup_slack_ns,0.012996
-npb_port,synth_cells,29565
-npb_port,timed_endpoints,30597
-npb_port,wire_length_um,193426
+npb_port,power_mw,10.5914
+npb_port,setup_slack_ns,0.006801
+npb_port,synth_cells,30414
+npb_port,timed_endpoints,30610
+npb_port,wire_length_um,192715
 npb_top,bench_credit_decision_cycles,6
 npb_top,bench_credit_to_header_cycles,16
 npb_top,bench_cycles,11461
