@@ -611,6 +611,17 @@ module npb_tb;
     ring_write(8'(16 * port) + REG_PORT_CTRL, port_ctrl[port]);
   endtask
 
+  // Every port enabled or disabled, until every lcK_active follows
+  task automatic set_all_enables(bit enable);
+    for (int k = 0; k < 4; k++) begin
+      set_port_enable(k, enable);
+    end
+    ring_wait_idle();
+    for (int k = 0; k < 4; k++) begin
+      wait_active(k, enable);
+    end
+  endtask
+
   // BAR_HI is zero in half of the windows and random in the rest, on every port
   function automatic logic [63:0] random_bar();
     logic [63:0] bar;
@@ -636,25 +647,13 @@ module npb_tb;
 
   // Turn ports off and on again, so that a new allowance is sampled
   task automatic reconfigure_all(int allowance, int quota);
-    for (int k = 0; k < 4; k++) begin
-      set_port_enable(k, 0);
-    end
-    ring_wait_idle();
-    for (int k = 0; k < 4; k++) begin
-      wait_active(k, 0);
-    end
+    set_all_enables(0);
     configure_all(allowance, quota);
   endtask
 
   // One port enabled with the given allowance, the others off
   task automatic use_single_port(int port, int allowance);
-    for (int k = 0; k < 4; k++) begin
-      set_port_enable(k, 0);
-    end
-    ring_wait_idle();
-    for (int k = 0; k < 4; k++) begin
-      wait_active(k, 0);
-    end
+    set_all_enables(0);
     configure_port(port, 1, 128, allowance, random_bar(), 16'(rng.next()), 16'(rng.next()));
     ring_wait_idle();
     wait_active(port, 1);
@@ -735,6 +734,18 @@ module npb_tb;
     size = stream_queue[stream].size();
     return (size > 0) ? stream_queue[stream][size - 1] : null;
   endfunction
+
+  // Until a command's first request has completed
+  task automatic wait_first_request(command_record record, int limit, string what);
+    int start;
+    start = cycle;
+    while (!record.request_done[0]) begin
+      @(posedge clk_core);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: the read was not completed", what));
+      end
+    end
+  endtask
 
   // Every command returned; commands that a reset may have lost and no port saw are dropped after a quiet spell
   task automatic wait_done(int limit);
@@ -1290,13 +1301,7 @@ module npb_tb;
     send(command);
     wait_sent();
     record = newest_command(5);
-    start = cycle;
-    while (!record.request_done[0]) begin
-      @(posedge clk_core);
-      if (cycle - start > 3000) begin
-        fail("stamp check: the read was not completed");
-      end
-    end
+    wait_first_request(record, 3000, "stamp check");
     cycles(100);
     if (waits && record.return_cycle >= 0) begin
       fail($sformatf("ro=%0d ido=%0d read returned before the posted write between its completions was committed",
@@ -1334,13 +1339,7 @@ module npb_tb;
     wait_done(40000);
 
     // One port with an allowance of 2: latency from a returned credit to the request that needed it
-    for (int k = 0; k < 4; k++) begin
-      set_port_enable(k, 0);
-    end
-    ring_wait_idle();
-    for (int k = 0; k < 4; k++) begin
-      wait_active(k, 0);
-    end
+    set_all_enables(0);
     configure_port(0, 1, 128, 2, random_bar(), 16'(rng.next()), 16'(rng.next()));
     ring_wait_idle();
     wait_active(0, 1);
@@ -1582,13 +1581,7 @@ module npb_tb;
     cycle_tags(2, 300);
 
     // Normal traffic on every port
-    for (int k = 0; k < 4; k++) begin
-      set_port_enable(k, 1);
-    end
-    ring_wait_idle();
-    for (int k = 0; k < 4; k++) begin
-      wait_active(k, 1);
-    end
+    set_all_enables(1);
     send_random(60, 4096, 16, 20);
     wait_done(40000);
     mark_every_slot();
@@ -1963,13 +1956,7 @@ module npb_tb;
     reset_after_completion(3, 0);
 
     // Ports 0 and 1 at quota 1 with unlimited credits, answering 2 clk_lnk cycles after a request
-    for (int k = 0; k < 4; k++) begin
-      set_port_enable(k, 0);
-    end
-    ring_wait_idle();
-    for (int k = 0; k < 4; k++) begin
-      wait_active(k, 0);
-    end
+    set_all_enables(0);
     for (int k = 0; k < 2; k++) begin
       configure_port(k, 1, 1, 0, random_bar(), 16'(rng.next()), 16'(rng.next()));
     end
@@ -2068,13 +2055,7 @@ module npb_tb;
     send(command);
     wait_sent();
     record = newest_command(10);
-    start = cycle;
-    while (!record.request_done[0]) begin
-      @(posedge clk_core);
-      if (cycle - start > 3000) begin
-        fail("write pending: the read was not completed");
-      end
-    end
+    wait_first_request(record, 3000, "write pending");
     cycles(60);
     link_reset(port, 20);
     profile[port].commit_hold = 0;
@@ -2285,13 +2266,7 @@ module npb_tb;
     send(read_y);
     wait_sent();
     record_y = newest_command(0);
-    start = cycle;
-    while (!record_y.request_done[0]) begin
-      @(posedge clk_core);
-      if (cycle - start > 1000) begin
-        fail("stream held: the held read was not completed");
-      end
-    end
+    wait_first_request(record_y, 1000, "stream held");
     if (record_y.port != port_b) begin
       fail($sformatf("stream held: port %0d took the read with 16 slots in use while port %0d had none",
                      record_y.port, port_b));
