@@ -109,7 +109,8 @@ RTL change:
      - 0.18% (1.23 mV)
 
 The record was then renewed with ``signoff run --record`` (so_p47c, SIGNOFF
-PASS, 27 checks), since a design change moved those two figures.
+PASS, 27 checks), since a design change moved those two figures, and a run
+at d7905df (so_p47d) passes all 28 checks with the same figures.
 
 The project's own checks on this partition: the clock check on its database
 with so_p47b's SS extraction passes (clk_core registers 201.9 to 270.1 ps from

@@ -637,7 +637,7 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
    * - R47
      - e32375a, then b9b3fb6 and ed3d7ba
      - npb_port
-     - both levels from synthesis on the reset mends, 8 threads; first at e32375a (views for the top), then again at b9b3fb6 with the ECO stage (hold margin 3 ps, 49 buffers); sign-off so_p47a without the ECO (hold -1.6 ps at FF), so_p47b with it (27 checks pass, record on synth_cells and excepted_endpoints), record renewed in so_p47c
+     - both levels from synthesis on the reset mends, 8 threads; first at e32375a (views for the top), then again at b9b3fb6 with the ECO stage (hold margin 3 ps, 49 buffers); sign-off so_p47a without the ECO (hold -1.6 ps at FF), so_p47b with it (27 checks pass, record on synth_cells and excepted_endpoints), record renewed in so_p47c; so_p47d at d7905df SIGNOFF PASS, 28 checks
      - so_p47b +6.8 (func SS)
      - 0
      - so_p47b +3.8 at FF (so_p47a -1.6)

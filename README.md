@@ -20,8 +20,8 @@ steering (gold) just north of the band.
 partition and SIGNOFF OPEN at the top. Since then the RTL has changed for
 failing cases of the reset rules (see "RTL freeze"), and both levels are
 being rebuilt on it. The partition of run R47 (b9b3fb6, with the ECO stage
-of ed3d7ba) ends SIGNOFF PASS (so_p47c, which renewed its record; so_p47b
-gives the same figures). The top is being rebuilt on that partition's views
+of ed3d7ba) ends SIGNOFF PASS with all 28 checks in so_p47d (commit
+d7905df), after so_p47c renewed its record figures. The top is being rebuilt on that partition's views
 as run R48, which was in its floorplan and placement at this commit, so the
 top is neither routed nor signed off on the mended RTL. The last top run through sign-off is R44 (so_r44,
 SIGNOFF OPEN, commit 2163768, on the RTL before the mends). It passes
@@ -46,9 +46,9 @@ on the RTL before each mend came in b63a110 and fef1f54.
 
 Each figure names the run and sign-off run that made it, at the commit given.
 R47 is the current rebuild of the partition (b9b3fb6 with the ECO stage of
-ed3d7ba, sign-off so_p47b and so_p47c). R44 (commit 2163768, sign-off
-so_r44) is the last top run through sign-off, on the RTL before the mends of
-e32375a and b9b3fb6.
+ed3d7ba; sign-off so_p47b, so_p47c and so_p47d read the same figures). R44
+(commit 2163768, sign-off so_r44) is the last top run through sign-off, on
+the RTL before the mends of e32375a and b9b3fb6.
 
 | target | specification | partition | top | state |
 |---|---|---|---|---|
