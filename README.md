@@ -40,7 +40,7 @@ as good data; lcK_req_valid stayed high one clk_lnk cycle after lcK_active
 fell; cmd_ready and ring_in_ready were high at the edge at which their logic
 entered reset) and b9b3fb6 (a slot whose request end arrived while its link
 was down lost its error mark on its later beats). The bench checks that fail
-on the RTL before each mend came in b63a110 and fef1f54.
+on the RTL before each mend came in b63a110 and 57f3674.
 
 ## Targets and measured results
 
