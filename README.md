@@ -18,16 +18,17 @@ steering (gold) just north of the band.
 
 **Status: not signed off.** Release 1.0 (below) ends SIGNOFF PASS at the
 partition and SIGNOFF OPEN at the top. Since then the RTL has changed for
-failing cases of the reset rules (see "RTL freeze"), and both levels are
-being rebuilt on it. The partition of run R47 (b9b3fb6, with the ECO stage
-of ed3d7ba) ends SIGNOFF PASS with all 28 checks in so_p47d (commit
-d7905df), after so_p47c renewed its record figures. The top is being rebuilt on that partition's views
-as run R48, which was in its floorplan and placement at this commit, so the
-top is neither routed nor signed off on the mended RTL. The last top run through sign-off is R44 (so_r44,
-SIGNOFF OPEN, commit 2163768, on the RTL before the mends). It passes
-routing, DRC, LVS, crossings, power, equivalence, mutants and the gate-level
-bench, and misses setup, hold, slew, IR drop on VDD and clock-pin slew, each
-listed item by item in `signoff/pending` with its figure.
+failing cases of the reset rules (see "RTL freeze"), and both levels are being
+rebuilt on it. The partition of run R47 (b9b3fb6, with the ECO stage of
+ed3d7ba) ends SIGNOFF PASS with all 28 checks in so_p47d (commit d7905df),
+after so_p47c renewed its record figures. The top is being rebuilt on that
+partition's views as run R48, which was in its floorplan and placement at this
+commit, so the top is neither routed nor signed off on the mended RTL. The
+last top run through sign-off is R44 (so_r44, SIGNOFF OPEN, commit 2163768, on
+the RTL before the mends). It passes routing, DRC, LVS, crossings, power,
+equivalence, mutants and the gate-level bench, and misses setup, hold, slew,
+IR drop on VDD and clock-pin slew, each listed item by item in
+`signoff/pending` with its figure.
 
 ## RTL freeze
 
