@@ -112,6 +112,13 @@ The record was then renewed with ``signoff run --record`` (so_p47c, SIGNOFF
 PASS, 27 checks), since a design change moved those two figures, and a run
 at d7905df (so_p47d) passes all 28 checks with the same figures.
 
+.. image:: images/npb_port_r47_final.png
+
+R47's routed partition after its ECO stage, cells coloured by unit: the
+order unit (orange) with its 128 slot registers around an empty core, the
+completion receiver and realignment (gold and violet), the request queue
+(pink) along the north edge.
+
 The project's own checks on this partition: the clock check on its database
 with so_p47b's SS extraction passes (clk_core registers 201.9 to 270.1 ps from
 the pin, clk_lnk 224.1 to 255.3 ps, crossings 37.8 and -37.9 ps), the scan
