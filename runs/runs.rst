@@ -659,7 +659,7 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
    * - R48
      - ed3d7ba
      - npb_top
-     - the top from its floorplan on the views of R47's partition (b9b3fb6 with its ECO stage); in floorplan and placement at the last commit of the session
+     - the top from its floorplan on the views of R47's partition (b9b3fb6 with its ECO stage); stopped after its placement at the end of the session
      -
      -
      -

@@ -22,8 +22,8 @@ failing cases of the reset rules (see "RTL freeze"), and both levels are being
 rebuilt on it. The partition of run R47 (b9b3fb6, with the ECO stage of
 ed3d7ba) ends SIGNOFF PASS with all 28 checks in so_p47d (commit d7905df),
 after so_p47c renewed its record figures. The top is being rebuilt on that
-partition's views as run R48, which was in its floorplan and placement at this
-commit, so the top is neither routed nor signed off on the mended RTL. The
+partition's views as run R48, which was stopped after its placement at the end
+of this session, so the top is neither routed nor signed off on the mended RTL. The
 last top run through sign-off is R44 (so_r44, SIGNOFF OPEN, commit 2163768, on
 the RTL before the mends). It passes routing, DRC, LVS, crossings, power,
 equivalence, mutants and the gate-level bench, and misses setup, hold, slew,
@@ -101,7 +101,7 @@ layout.
   not keep (99.144 x 89.37 um), because the partition's outline follows its
   synthesized area at 58% utilization. It was stopped in its global route
   stage, where setup read -219.8 ps (R47's record). R48 builds the top from
-  its floorplan on the views of b9b3fb6; its routing, final stage, sign-off,
+  its floorplan on the views of b9b3fb6 and was stopped after its placement; its routing, final stage, sign-off,
   the own flat clock check and flat timing are still to run. The top-level
   items below are R44's.
 - Top setup (so_r44, -42.1 ps at SS on 28 endpoints). The worst paths run
