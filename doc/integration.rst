@@ -23,8 +23,11 @@ with their figures, and every figure names the run that made it.
 
 Since the release the RTL has changed for failing cases of the reset rules
 (commits e32375a and b9b3fb6). The reset timing under "Resets" is that of the
-changed RTL. The views of release 1.0 predate it, and new views come from the
-top rebuilt on it (run R48) once that is routed and signed off.
+changed RTL. The views of release 1.0 predate it. The top rebuilt on it (run
+R48, commit 58f402e, on the partition of run R47) is routed and its views are
+written by ``make top-views``, but it is not signed off: sign-off so_r48
+misses setup (-49.6 ps at SS), hold at SS and TT and in shift, slew and
+clock-pin slew, as the pending file lists.
 
 Outline and pins
 ----------------
@@ -110,11 +113,12 @@ reading puts the clk_core sinks between 444.3 and 596.8 ps at SS, a skew of
 152.5 ps, which is one of the open items. That reading counts the top's own
 sinks only. The partitions' registers sit 199.9 to 242.7 ps behind their
 clock pin (R25), so the block's clk_core window is later and wider than it
-shows. On R44, for example, the partition pins read 293.2 to 372.9 ps, which
-puts their registers at about 573 to 616 ps. The project's clock check now
-measures every register of both levels from the block's pin, and has not yet
-run on a routed top. The clk_req sinks lie between 475.2 and 547.2 ps, a skew
-of 72.0 ps. The Liberty views carry the internal
+shows. The project's clock check measures every register of both levels
+from the block's pin. On R48 with the partition of R47 (sign-off so_r48 and
+so_p47d, SS) every clk_core sink lies between 445.7 and 573.0 ps, a window of
+127.3 ps, with the partition pins at 277.3 to 281.7 ps and their registers
+197.4 to 265.6 ps behind them. The clk_req registers lie between 566.9 and
+587.9 ps. The Liberty views carry the internal
 insertion delay in their arcs. They are written with propagated clocks, a
 source latency of 0 and no driving cell on the clock pins, so the chip adds
 only its own tree to the pin.
@@ -533,12 +537,45 @@ at FF with 226.9 ps of slack.
 Open items
 ----------
 
-These misses stand in the sign-off pending list (``signoff/pending``) with
-their figures, all from sign-off run so_r31 on run R31, which was routed with
-the return engine's control fenced and a fanout limit at placement repair,
-and had no ECO. Until they are closed, the views come from the best routed
-databases and the block is not signed off. Static IR drop, open on R30 at
-1.682% on VDD, now passes.
+The sign-off pending list (``signoff/pending``) holds the misses of the top
+rebuilt on the changed RTL, from sign-off run so_r48 on run R48 (no ECO), with
+the partition of run R47 (so_p47d, SIGNOFF PASS). Until they are closed the
+block is not signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - figure (so_r48)
+   * - npb_top slack
+     - Setup -49.6 ps at SS in func on 15 endpoints, from port 0's odd bank
+       (clocked at 492.6 ps) into u_return.ret_data (429.0 ps). Hold -31.4
+       ps at SS and -6.5 ps at TT in func, scan_in[1] into the clk_req flop
+       u_cmd_ingress.in_data[69]/SI; in shift -25.8 ps at SS on 60
+       endpoints, -11.4 ps at TT and -6.1 ps at FF, the same path and
+       cmd_data into u_cmd_ingress.in_data. Hold at FF in func is met.
+   * - npb_top electrical
+     - Slew over 0.32 ns on 53 pins at SS, 10 at TT and 27 at FF in both
+       modes, worst 0.531 ns at a read merge gate's input.
+   * - npb_top clocks
+     - Clock-pin slew 126.7 ps at TT against 60 ps on 11 pins of one
+       clk_req leaf net (u_cmd_ingress registers and scan_lockup_3_6).
+   * - clock window (own flat check)
+     - Every clk_core sink of both levels within 590 ps, but in a window of
+       127.3 ps (445.7 to 573.0 ps); clk_req to clk_core -137.4 ps at a scan
+       lockup latch.
+   * - flat timing (own check)
+     - Func at SS: setup -69.1 ps (u_port2/u_credit.hr_link_up into
+       u_steer.g_port[2].select_tag), hold -1.7 ps. Shift: hold -19.8 ps at
+       SS and -3.0 ps at FF. Func at FF passes.
+
+Routing, DRC, LVS, static IR drop (VDD 0.92%, VSS 0.91%), crossings,
+equivalence, power (149.6 mW), mutants and the gate-level testbench pass on
+so_r48. The rest of this section gives release 1.0's misses, from sign-off
+run so_r31 on run R31 (the release's views), which was routed with the return
+engine's control fenced and a fanout limit at placement repair, and had no
+ECO.
 
 .. list-table::
    :header-rows: 1

@@ -657,13 +657,13 @@ in ps; hold, overflow and DRC are blank until the stage that measures them.
      -
      - r47_reset_mends_rebuild
    * - R48
-     - ed3d7ba
+     - 58f402e
      - npb_top
-     - the top from its floorplan on the views of R47's partition (b9b3fb6 with its ECO stage); stopped after its placement at the end of the session
-     -
-     -
-     -
-     -
-     -
-     -
-     - r47_reset_mends_rebuild
+     - the top from its floorplan on the views of R47's partition (b9b3fb6 with its ECO stage), 12 threads, placement kept from the previous session; tree stage clk_core 435.1-517.5 ps (estimate); global route 39 min, branch balance mean 478.2 ps, stage ends at setup -23.7 ps; detailed route 48 min to 0 violations; finished with views; sign-off so_r48 (25 checks pass; setup -49.6 ps at SS, hold -31.4 ps at SS in func and -25.8 ps in shift, slew on 53 pins at SS, clock-pin slew 126.7 ps at TT, record; IR drop and hold at FF met); flat clock check: every clk_core sink within 590 ps, window 127.3 ps; flat timing func slow setup -69.1 ps
+     - so_r48 -49.6 (func SS)
+     - so_r48 -283.3 (15 endpoints)
+     - so_r48 -31.4 at SS
+     - 0 after 21 extra iterations
+     - 0
+     - 8,919.3 (75,506 cells; sign-off 8,475.6)
+     - r48_top_rebuild

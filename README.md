@@ -9,26 +9,25 @@ hardened port partition (`npb_port`) under a top (`npb_top`) with 12 SRAMs,
 clocked at 900 MHz with 2:1 and 4:1 divided clocks and an asynchronous ring
 clock.
 
-![npb_top routed, cells coloured by unit](runs/images/npb_top_r44_final.png)
+![npb_top routed, cells coloured by unit](runs/images/npb_top_r48_final.png)
 
-`npb_top` after routing (run R44, commit 2163768, the last routed top): the
-four partitions along the south edge, the twelve SRAMs above them (grey), each
-port's slot store in the SRAM channels, and the return engine (orange) with
-steering (gold) just north of the band.
+`npb_top` after routing (run R48, commit 58f402e): the four partitions along
+the south edge, the twelve SRAMs above them (grey), each port's slot store in
+the SRAM channels, and the return engine (orange) with steering (gold) just
+north of the band.
 
 **Status: not signed off.** Release 1.0 (below) ends SIGNOFF PASS at the
 partition and SIGNOFF OPEN at the top. Since then the RTL has changed for
-failing cases of the reset rules (see "RTL freeze"), and both levels are being
-rebuilt on it. The partition of run R47 (b9b3fb6, with the ECO stage of
-ed3d7ba) ends SIGNOFF PASS with all 28 checks in so_p47d (commit d7905df),
-after so_p47c renewed its record figures. The top is being rebuilt on that
-partition's views as run R48, which was stopped after its placement at the end
-of this session, so the top is neither routed nor signed off on the mended RTL. The
-last top run through sign-off is R44 (so_r44, SIGNOFF OPEN, commit 2163768, on
-the RTL before the mends). It passes routing, DRC, LVS, crossings, power,
-equivalence, mutants and the gate-level bench, and misses setup, hold, slew,
-IR drop on VDD and clock-pin slew, each listed item by item in
-`signoff/pending` with its figure.
+failing cases of the reset rules (see "RTL freeze"), and both levels have been
+rebuilt on it in one layout. The partition of run R47 (b9b3fb6, with the ECO
+stage of ed3d7ba) ends SIGNOFF PASS with all 28 checks in so_p47d (commit
+d7905df). The top of run R48 (commit 58f402e), built on that partition's
+views, is routed and finished, and its sign-off so_r48 passes 25 checks,
+among them routing, DRC, LVS, IR drop, crossings, power, equivalence, mutants
+and the gate-level bench. It misses setup, hold at SS and TT and in shift,
+slew, clock-pin slew and the record, each listed item by item in
+`signoff/pending` with its figure, as are the project's flat clock check and
+flat timing, which fail on it.
 
 ## RTL freeze
 
@@ -46,10 +45,9 @@ on the RTL before each mend came in b63a110 and 57f3674.
 ## Targets and measured results
 
 Each figure names the run and sign-off run that made it, at the commit given.
-R47 is the current rebuild of the partition (b9b3fb6 with the ECO stage of
-ed3d7ba; sign-off so_p47b, so_p47c and so_p47d read the same figures). R44
-(commit 2163768, sign-off so_r44) is the last top run through sign-off, on
-the RTL before the mends of e32375a and b9b3fb6.
+R47 is the current partition (b9b3fb6 with the ECO stage of ed3d7ba; sign-off
+so_p47b, so_p47c and so_p47d read the same figures) and R48 the current top
+(commit 58f402e, on R47's partition views; sign-off so_r48).
 
 | target | specification | partition | top | state |
 |---|---|---|---|---|
@@ -57,21 +55,21 @@ the RTL before the mends of e32375a and b9b3fb6.
 | single-stream rate | stated as 50 beats per 100 cycles | 50.4 (so_p47b) | as the partition | met on RTL |
 | returned credit counts in a decision | within 8 clk_core cycles | 6 measured (so_p47b), 7 worst case in the model (make model, 7c15a15) | as the partition | met on RTL |
 | steering choice and reservation | two clk_core cycles | asserted in the RTL on every bench run | | met on RTL |
-| setup at SS, 5% OCV | no negative slack | +6.8 ps (TT +43.7, FF +63.5) (so_p47b) | -42.1 ps on 28 endpoints, port 0's odd bank into the output register (so_r44) | met in the partition; missed at the top |
-| hold at SS and FF | no negative slack | +3.8 ps at FF, +27.3 ps at SS, shift +3.8 ps at FF (so_p47b) | -24.0 ps at FF on 482 endpoints, 425 of them partitions 0 and 1's link inputs; -13.8 ps at SS and -11.7 ps at TT on 2; shift the same (so_r44) | met in the partition; missed at the top |
-| clk_core insertion delay | every clk_core sink at both levels within 590 ps, in one 100 ps window | registers 201.9 to 270.1 ps behind the partition's pin, skew 68.1 ps (own check on R47's database with so_p47b's SS extraction) | not yet measured on a routed top with the flat check. On R47's tree stage (placement estimate) with the routed partition of e32375a: top registers 500.3 to 619.4 ps, partitions 1 and 2's registers up to 593.8 and 593.2 ps, window 119.1 ps (own flat check) | missed at the top |
-| divided clocks | at most 710 ps | clk_lnk 224.1 to 255.3 ps from the partition's pin (own check, R47) | clk_req 560.7 to 658.7 ps (own clock check, top only, on so_r44's extraction) | met |
-| skew per domain and at crossings | at most 100 ps | clk_core 68.1 ps, crossings 37.8 and -37.9 ps (own check, R47); port registers within tolerance (so_p47b) | port registers within tolerance (so_r44); clk_core 108.8 ps and clk_req crossings 113.8 and 133.2 ps among the top's registers (own clock check on so_r44's extraction) | met in the partition; missed at the top |
-| SLVT share | at most 25% of cells | 16.7% (own check, R47) | 7.2% at its tree stage (own check, R22) | met |
-| utilization | 58% partition, 52% top | 55.1% (own plan check on R47's placement) | 50.1% (own plan check on R47's top placement, on the partition views of e32375a) | met at placement |
+| setup at SS, 5% OCV | no negative slack | +6.8 ps (TT +43.7, FF +63.5) (so_p47b) | -49.6 ps on 15 endpoints, port 0's odd bank into the output register (so_r48) | met in the partition; missed at the top |
+| hold at SS and FF | no negative slack | +3.8 ps at FF, +27.3 ps at SS, shift +3.8 ps at FF (so_p47b) | met at FF in func; -31.4 ps at SS on 3 endpoints and -6.5 ps at TT on 1, a scan input into a clk_req flop; shift -25.8 ps at SS on 60, -11.4 ps at TT on 24, -6.1 ps at FF on 10 (so_r48) | met in the partition; missed at the top |
+| clk_core insertion delay | every clk_core sink at both levels within 590 ps, in one 100 ps window | registers 201.9 to 270.1 ps behind the partition's pin, skew 68.1 ps (own check on R47's database with so_p47b's SS extraction) | every clk_core sink of both levels 445.7 to 573.0 ps, window 127.3 ps; partition registers 474.8 to 547.2 ps (own flat check on so_r48 with so_p47d) | cap met; window missed at the top |
+| divided clocks | at most 710 ps | clk_lnk 224.1 to 255.3 ps from the partition's pin (own check, R47) | clk_req registers 566.9 to 587.9 ps, lockup latches to 626.9 ps; clk_lnk 497.0 to 532.4 ps from the block's pin (own flat check, so_r48) | met |
+| skew per domain and at crossings | at most 100 ps | clk_core 68.1 ps, crossings 37.8 and -37.9 ps (own check, R47); port registers within tolerance (so_p47b) | port registers within tolerance (so_r48); clk_core 127.3 ps, clk_core to clk_req 98.1 ps, clk_req to clk_core -137.4 ps at a scan lockup latch (own flat check, so_r48) | met in the partition; missed at the top |
+| SLVT share | at most 25% of cells | 16.7% (own check, R47) | 6.7% of 60,289 cells (own check, R48) | met |
+| utilization | 58% partition, 52% top | 55.1% (own plan check on R47's placement) | 50.0% (own plan check on R48's placement) | met at placement |
 | channels | at most 12 um | | widest 11.97 um (the same check and placement) | met at placement |
-| power | (reported) | 10.59 mW (sign-off power, typical corner, so_p47b) | 151.20 mW (so_r44) | reported |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | 0.18% (1.23 mV) (so_p47b) | VDD 1.775% at one H-tree point, VSS within the limit (so_r44) | met in the partition; missed at the top |
-| routing and layout | no markers, DRC and LVS clean | 0 router markers after the ECO's route; routing, drc, lvs pass (so_p47b) | 0 router markers; routing, drc, lvs pass (so_r44) | met |
-| cells | about 22,000 a partition, 15,000 at the top | 30,414 at synthesis, 35,539 routed (R47) | 32,240 at synthesis (R47) | over the estimates, explained in R01 |
+| power | (reported) | 10.59 mW (sign-off power, typical corner, so_p47b) | 149.6 mW (so_r48) | reported |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | 0.18% (1.23 mV) (so_p47b) | VDD 0.92%, VSS 0.91% (so_r48) | met |
+| routing and layout | no markers, DRC and LVS clean | 0 router markers after the ECO's route; routing, drc, lvs pass (so_p47b) | 0 router markers; routing, drc, lvs pass (so_r48) | met |
+| cells | about 22,000 a partition, 15,000 at the top | 30,414 at synthesis, 35,539 routed (R47) | 32,224 at synthesis, 75,506 in the flow's final report (R48) | over the estimates, explained in R01 |
 | mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20; survivors 8 and 13, proved equivalent (R19) (so_p47b) | pass in CI at 29b33a1 (lock, design, bench, mutants, coverage) | met |
 | coverage | 90% of lines and branches | pass (so_p47b) | pass in CI (29b33a1) | met |
-| gate-level simulation | every bench run on both netlists, random starts | 24 of 24 (so_p47b) | 24 of 24 (so_r44, RTL before the mends) | met |
+| gate-level simulation | every bench run on both netlists, random starts | 24 of 24 (so_p47b) | 24 of 24 (so_r48) | met |
 
 ## Release 1.0
 
@@ -96,41 +94,37 @@ layout.
 
 ## What is open
 
-- The top on the mended RTL. R47's top was built on the partition views of
-  e32375a, whose outline (98.55 x 88.83 um) the partition of b9b3fb6 does
-  not keep (99.144 x 89.37 um), because the partition's outline follows its
-  synthesized area at 58% utilization. It was stopped in its global route
-  stage, where setup read -219.8 ps (R47's record). R48 builds the top from
-  its floorplan on the views of b9b3fb6 and was stopped after its placement; its routing, final stage, sign-off,
-  the own flat clock check and flat timing are still to run. The top-level
-  items below are R44's.
-- Top setup (so_r44, -42.1 ps at SS on 28 endpoints). The worst paths run
-  from port 0's odd bank into the output register. That SRAM is clocked 82 ps
-  after the register, and its read data cross the band twice.
-- Top hold (so_r44). At FF 482 endpoints miss by up to 24.0 ps, most of them
-  partitions 0 and 1's link inputs at about 8.6 ps, which the last reroutes
-  at global route left after the hold repair. That repair now runs after the
-  last slew repair (ffd62b4); no routed run has it yet.
-- Top slew (so_r44, 38 pins at SS, worst 0.406 ns against 0.32 ns).
-- Top IR drop on VDD (so_r44, 1.775% against the top's 1.5%) at the H-tree
-  point over partition 1, whose end and hub buffers stood 4.4 um from their
-  channel's VDD strap. Since 9da9bef every trunk buffer stands across the
-  nearest strap; no routed run has it yet.
-- Clock-pin slew on clk_req's tree (so_r44, 104.0 ps at TT on 14 pins) and
-  the clk_req crossings (113.8 and 133.2 ps), behind a divider gate that the
-  tree builder had moved 80 um from its registers. The gate is fixed among
-  them since 1c76ac5; no routed run has it yet.
-- The top's clock window. The own clock check now takes every partition
-  register from the top's clk_core pin (flat, with the partitions' netlists
-  and parasitics). It has not run on a routed top yet. On R47's tree stage,
-  with the routed partition of e32375a, it reads partitions 1 and 2 over
-  590 ps and a window of 119.1 ps.
+- Top setup (so_r48, -49.6 ps at SS on 15 endpoints). The worst paths run
+  from port 0's odd bank into the output register. That SRAM is clocked at
+  492.6 ps and the register at 429.0 ps, and the read data take 830 ps from
+  the SRAM's output through two band crossings and the merge.
+- Top hold (so_r48). In func, -31.4 ps at SS and -6.5 ps at TT on
+  `scan_in[1]` into the first flop of its chain, a clk_req register clocked
+  at 583.5 ps against a port budget counted from a clk_core register at
+  429.8 ps; the tree stage's hold repair ended on it (RSZ-0064). In shift, up
+  to -25.8 ps at SS on 60 endpoints, the same path and `cmd_data` into
+  `u_cmd_ingress.in_data`. Hold at FF in func is met.
+- Top slew (so_r48, 53 pins at SS, 10 at TT and 27 at FF in both modes,
+  worst 0.531 ns against 0.32 ns at a read merge gate fed by one BUFx2 over
+  a long wire).
+- Clock-pin slew on clk_req's tree (so_r48, 126.7 ps at TT on 11 pins): one
+  leaf buffer drives nine command ingress registers and `scan_lockup_3_6`,
+  about 120 um of wire away.
+- The block's clock window (own flat clock check on so_r48 with so_p47d).
+  Every clk_core sink of both levels is within 590 ps now, but the window is
+  127.3 ps (445.7 to 573.0 ps): the top's registers sit early against the
+  partitions' registers, and port 3's tag SRAM (573.0 ps) is the latest
+  sink. clk_req to clk_core reads -137.4 ps at a scan lockup latch.
+  Flat timing fails in func at SS (setup -69.1 ps, a partition's headroom
+  return into steering; hold -1.7 ps) and in shift (hold -19.8 ps at SS and
+  -3.0 ps at FF).
 - The top's record check fails until its figures are recorded again
   (`signoff run --record`), since `runs/signoff.csv` holds release 1.0's for
   the top. The partition's were renewed in so_p47c after the RTL change moved
   them.
 - The ECO stage is on for the partition only. On the top its reroute costs a
-  full detailed route and ended with a short on R42 (R44's record).
+  full detailed route and ended with a short on R42 (R44's record), so no
+  ECO has run on R48.
 - The bench. A command taken at the clk_req edge at which the core reset
   sequencer first holds the command link is lost, as the interface allows,
   so nothing at the ports tells the mended cmd_ready from the old one there,
