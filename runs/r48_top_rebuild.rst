@@ -167,7 +167,12 @@ reads the partition through its timing view, does not report this path
 among its misses.
 
 The plan check passes on R48's placement (50.0%, widest channel 11.97 um),
-and SLVT is 6.7% of the top's 60,289 cells.
+and SLVT is 6.7% of the top's 60,289 cells. ``make handoff-report`` on R48
+and R47 (the flow's own extraction) wrote the tables kept in
+``handoff_r48_npb_top.txt`` and ``handoff_r47_npb_port.txt``. Its worst
+setup at SS is sign-off's path at the same -49.6 ps, where the launch and
+capture clock paths part at ``clk_trunk_split_buf/Y`` after 150.5 ps, with
+19.9 ps of pessimism credited.
 
 Not done
 --------
