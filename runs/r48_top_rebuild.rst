@@ -167,7 +167,11 @@ reads the partition through its timing view, does not report this path
 among its misses.
 
 The plan check passes on R48's placement (50.0%, widest channel 11.97 um),
-and SLVT is 6.7% of the top's 60,289 cells. ``make handoff-report`` on R48
+and SLVT is 6.7% of the top's 60,289 cells. The scan shift through all 12
+chains of so_r48's netlist with so_p47d's partitions (Icarus, about an hour)
+passes: 75,740 cells probed, none wrong, and the phase outputs aligned after
+div_sync. The four-state check passes on the RTL and on both netlists (outputs
+known for 1,500 clk_core cycles after reset). ``make handoff-report`` on R48
 and R47 (the flow's own extraction) wrote the tables kept in
 ``handoff_r48_npb_top.txt`` and ``handoff_r47_npb_port.txt``. Its worst
 setup at SS is sign-off's path at the same -49.6 ps, where the launch and
