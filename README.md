@@ -67,8 +67,8 @@ so_p47b, so_p47c and so_p47d read the same figures) and R48 the current top
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | 0.18% (1.23 mV) (so_p47b) | VDD 0.92%, VSS 0.91% (so_r48) | met |
 | routing and layout | no markers, DRC and LVS clean | 0 router markers after the ECO's route; routing, drc, lvs pass (so_p47b) | 0 router markers; routing, drc, lvs pass (so_r48) | met |
 | cells | about 22,000 a partition, 15,000 at the top | 30,414 at synthesis, 35,539 routed (R47) | 32,224 at synthesis, 75,506 in the flow's final report (R48) | over the estimates, explained in R01 |
-| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20; survivors 8 and 13, proved equivalent (R19) (so_p47b) | pass in CI at 29b33a1 (lock, design, bench, mutants, coverage) | met |
-| coverage | 90% of lines and branches | pass (so_p47b) | pass in CI (29b33a1) | met |
+| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20; survivors 8 and 13, proved equivalent (R19) (so_p47b) | pass (so_r48; CI at 1d4220c) | met |
+| coverage | 90% of lines and branches | pass (so_p47b) | pass (so_r48; CI at 1d4220c) | met |
 | gate-level simulation | every bench run on both netlists, random starts | 24 of 24 (so_p47b) | 24 of 24 (so_r48) | met |
 
 ## Release 1.0
