@@ -25,9 +25,8 @@ Since the release the RTL has changed for failing cases of the reset rules
 (commits e32375a and b9b3fb6). The reset timing under "Resets" is that of the
 changed RTL. The views of release 1.0 predate it. The top rebuilt on it (run
 R48, commit 58f402e, on the partition of run R47) is routed and its views are
-written by ``make top-views``, but it is not signed off: sign-off so_r48
-misses setup (-49.6 ps at SS), hold at SS and TT and in shift, slew and
-clock-pin slew, as the pending file lists.
+written by ``make top-views``, but it is not signed off. Its misses are
+given under `Open items`_.
 
 Outline and pins
 ----------------
@@ -562,9 +561,8 @@ block is not signed off.
      - Clock-pin slew 126.7 ps at TT against 60 ps on 11 pins of one
        clk_req leaf net (u_cmd_ingress registers and scan_lockup_3_6).
    * - clock window (own flat check)
-     - Every clk_core sink of both levels within 590 ps, but in a window of
-       127.3 ps (445.7 to 573.0 ps); clk_req to clk_core -137.4 ps at a scan
-       lockup latch.
+     - The clk_core window is wider than 100 ps (figures under `Clocks`_);
+       clk_req to clk_core -137.4 ps at a scan lockup latch.
    * - flat timing (own check)
      - Func at SS: setup -69.1 ps (u_port2/u_credit.hr_link_up into
        u_steer.g_port[2].select_tag), hold -1.7 ps. Shift: hold -19.8 ps at

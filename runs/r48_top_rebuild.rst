@@ -67,8 +67,10 @@ Sign-off (so_r48)
 
 ``signoff run`` at 8 jobs ended ``SIGNOFF FAIL`` (25 passed; failed: ir,
 slack, clocks, electrical, record). The ir check and one slack item failed
-only because a pending row named a miss that is gone. Figures against R44
-(so_r44):
+only because a pending row named a miss that is gone. With the pending list
+rewritten for so_r48, a run of slack, electrical, clocks and ir alone on the
+same database (``--only``, not a sign-off) read slack, electrical and clocks
+OPEN and ir PASS. Figures against R44 (so_r44):
 
 .. list-table::
    :header-rows: 1
